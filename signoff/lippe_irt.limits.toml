@@ -104,3 +104,8 @@ max = 8.0
 [[goal]]
 figure = "bench_max_cut_through_cycles"
 max = 21
+
+# outline fixed at RTL freeze: die 2,993.76 um square
+[[goal]]
+figure = "die_area_um2"
+max = 8962600
