@@ -34,7 +34,7 @@ CHECK_CLOCK_REPORT := $(CHECKS_BUILD)/clock/report.txt
 # Pin sides have no check here, because scripts/check_floorplan.py already holds every pad to its side
 # and its place in the pad ring.
 CHECKS := check-scan-shift check-bist-netlist check-reset-x check-insertion-delay check-port-skew \
-  check-em check-decap-share check-spares
+  check-em check-decap-share check-spares check-signal-layers
 
 .PHONY: checks checks-fail $(CHECKS)
 
@@ -80,6 +80,10 @@ check-decap-share:
 check-spares:
 	$(PYTHON) scripts/spares.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
 
+# Signal wires on Metal1 to Metal5, which the sign-off command cannot tell from the ports' bond pads
+check-signal-layers:
+	$(PYTHON) scripts/check_floorplan.py --routed --def $(CHECK_DEF) --settings flow/settings.tcl
+
 # Run a check on a bad input, and pass only if it fails with the expected line
 # $(1) is the check, $(2) its command and $(3) a text that its failure must print.
 define expect-failure
@@ -109,6 +113,9 @@ checks-fail:
 	@$(call expect-failure,decap_share,$(PYTHON) scripts/decap_share.py --def tests/cases/decap_share_bad.def \
 	  --lef $(CHECK_LEFS),decap fills)
 	@$(call expect-failure,spares,$(PYTHON) scripts/spares.py --def tests/cases/spares_bad.def --lef $(CHECK_LEFS),every spare input tied)
+	@sed -f tests/cases/signal_layers_bad.sed $(CHECK_DEF) > $(CHECKS_BUILD)/bad/signal_layers.def
+	@$(call expect-failure,signal_layers,$(PYTHON) scripts/check_floorplan.py --routed \
+	  --def $(CHECKS_BUILD)/bad/signal_layers.def --settings flow/settings.tcl,FAIL  signal wires only on Metal1 to Metal5)
 	@echo "checks-fail: every check failed on its bad input"
 
 FORCE:
