@@ -16,11 +16,15 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # The layout adds its stages here. It names the netlist and DEF after global placement, with scan
 # stitched, as PLACED_NETLIST and PLACED_DEF, its CI stages as CI_LAYOUT_STEPS, and the final views as SIGNOFF_INPUTS.
+# The hand-off copies those views and adds the rest that chip integration takes.
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
+endif
+ifneq ($(wildcard flow/handoff.mk),)
+include flow/handoff.mk
 endif
 
 # Protocol models, which run outside CI
