@@ -12,16 +12,23 @@ if {$sdc_mode ne "shift"} {
 
   # Forwarded RMII references, on their own pads
   # The dividers leave reset together, so the four references are in phase. Each clock is defined on its pad
-  # cell's pad pin, which is the port, because on the bidirectional port itself the timer finds no path from
-  # core_clk and gives the reference no latency at all.
+  # cell's pad pin, where the timer traces its latency from clk through the divider, the delay and the pad.
   foreach port {0 1 2 3} {
     create_generated_clock -name p${port}_ref_clk -source [get_ports clk] -master_clock core_clk -divide_by 2 \
       [get_pins u_pad_p${port}_ref_clk/pad]
   }
 
-  # The receive capture registers are clocked by each reference as it comes back through its own pad, so the
-  # output pad's delay is common to the capture clock and the PHY's data. No read-back clock is created at the
-  # pad's p2c pin: a generated clock there loses the reference's insertion delay in the timer.
+  # Receive capture clocks, taken from the core side of each reference
+  # The capture registers of a port are clocked behind the reference's delay and a second one, ahead of the
+  # pad, through the clock mux that gives them clk in test mode. The layout creates these clocks only once the
+  # clock tree is built. Before that the tree builder takes each capture tree for a branch of its divider and
+  # clocks the divider about 1 ns early to balance it, which moves the reference against the transmit data.
+  if {![info exists ::clock_tree_built] || $::clock_tree_built} {
+    foreach port {0 1 2 3} {
+      create_generated_clock -name p${port}_rx_clk -source [get_ports clk] -master_clock core_clk -divide_by 2 \
+        [get_pins u_core.u_rmii_clock${port}.u_rx_clock.u_cell/X]
+    }
+  }
 
   # Host SPI clock, 20 MHz at most
   create_clock -name spi_sck -period 50.0 [get_ports spi_sck]

@@ -1,25 +1,25 @@
 // Lippe-IRT chip top with pad ring
 
 module lippe_irt (
-  inout  wire       p0_ref_clk,
+  output wire       p0_ref_clk,
   output wire [1:0] p0_txd,
   output wire       p0_tx_en,
   input  wire [1:0] p0_rxd,
   input  wire       p0_crs_dv,
   input  wire       p0_rx_er,
-  inout  wire       p1_ref_clk,
+  output wire       p1_ref_clk,
   output wire [1:0] p1_txd,
   output wire       p1_tx_en,
   input  wire [1:0] p1_rxd,
   input  wire       p1_crs_dv,
   input  wire       p1_rx_er,
-  inout  wire       p2_ref_clk,
+  output wire       p2_ref_clk,
   output wire [1:0] p2_txd,
   output wire       p2_tx_en,
   input  wire [1:0] p2_rxd,
   input  wire       p2_crs_dv,
   input  wire       p2_rx_er,
-  inout  wire       p3_ref_clk,
+  output wire       p3_ref_clk,
   output wire [1:0] p3_txd,
   output wire       p3_tx_en,
   input  wire [1:0] p3_rxd,
@@ -83,13 +83,9 @@ module lippe_irt (
   wire bist_done_core;
   wire bist_fail_core;
   wire p0_ref_clk_out;
-  wire p0_ref_clk_in;
   wire p1_ref_clk_out;
-  wire p1_ref_clk_in;
   wire p2_ref_clk_out;
-  wire p2_ref_clk_in;
   wire p3_ref_clk_out;
-  wire p3_ref_clk_in;
 
   // Input pads
   sg13g2_IOPadIn u_pad_p0_rxd_0 (.pad(p0_rxd[0]), .p2c(p0_rxd_core[0]));
@@ -147,11 +143,11 @@ module lippe_irt (
   sg13g2_IOPadOut30mA u_pad_bist_done (.pad(bist_done), .c2p(bist_done_core));
   sg13g2_IOPadOut30mA u_pad_bist_fail (.pad(bist_fail), .c2p(bist_fail_core));
 
-  // RMII reference pads, driven and read back
-  sg13g2_IOPadInOut30mA u_pad_p0_ref_clk (.pad(p0_ref_clk), .c2p(p0_ref_clk_out), .c2p_en(1'b1), .p2c(p0_ref_clk_in));
-  sg13g2_IOPadInOut30mA u_pad_p1_ref_clk (.pad(p1_ref_clk), .c2p(p1_ref_clk_out), .c2p_en(1'b1), .p2c(p1_ref_clk_in));
-  sg13g2_IOPadInOut30mA u_pad_p2_ref_clk (.pad(p2_ref_clk), .c2p(p2_ref_clk_out), .c2p_en(1'b1), .p2c(p2_ref_clk_in));
-  sg13g2_IOPadInOut30mA u_pad_p3_ref_clk (.pad(p3_ref_clk), .c2p(p3_ref_clk_out), .c2p_en(1'b1), .p2c(p3_ref_clk_in));
+  // RMII reference pads
+  sg13g2_IOPadOut30mA u_pad_p0_ref_clk (.pad(p0_ref_clk), .c2p(p0_ref_clk_out));
+  sg13g2_IOPadOut30mA u_pad_p1_ref_clk (.pad(p1_ref_clk), .c2p(p1_ref_clk_out));
+  sg13g2_IOPadOut30mA u_pad_p2_ref_clk (.pad(p2_ref_clk), .c2p(p2_ref_clk_out));
+  sg13g2_IOPadOut30mA u_pad_p3_ref_clk (.pad(p3_ref_clk), .c2p(p3_ref_clk_out));
 
   // Supply pads
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_west0 ();
@@ -177,28 +173,24 @@ module lippe_irt (
 
   irt_core u_core (
     .p0_ref_clk_out (p0_ref_clk_out),
-    .p0_ref_clk_in  (p0_ref_clk_in),
     .p0_txd         (p0_txd_core),
     .p0_tx_en       (p0_tx_en_core),
     .p0_rxd         (p0_rxd_core),
     .p0_crs_dv      (p0_crs_dv_core),
     .p0_rx_er       (p0_rx_er_core),
     .p1_ref_clk_out (p1_ref_clk_out),
-    .p1_ref_clk_in  (p1_ref_clk_in),
     .p1_txd         (p1_txd_core),
     .p1_tx_en       (p1_tx_en_core),
     .p1_rxd         (p1_rxd_core),
     .p1_crs_dv      (p1_crs_dv_core),
     .p1_rx_er       (p1_rx_er_core),
     .p2_ref_clk_out (p2_ref_clk_out),
-    .p2_ref_clk_in  (p2_ref_clk_in),
     .p2_txd         (p2_txd_core),
     .p2_tx_en       (p2_tx_en_core),
     .p2_rxd         (p2_rxd_core),
     .p2_crs_dv      (p2_crs_dv_core),
     .p2_rx_er       (p2_rx_er_core),
     .p3_ref_clk_out (p3_ref_clk_out),
-    .p3_ref_clk_in  (p3_ref_clk_in),
     .p3_txd         (p3_txd_core),
     .p3_tx_en       (p3_tx_en_core),
     .p3_rxd         (p3_rxd_core),

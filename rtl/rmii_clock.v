@@ -4,7 +4,6 @@ module rmii_clock (
   input  wire clk,
   input  wire rst_n,
   input  wire test_mode,
-  input  wire ref_in,
   output wire ref_out,
   output wire rx_clk,
   output reg  phase
@@ -40,9 +39,20 @@ module rmii_clock (
     .clk_out (ref_out)
   );
 
+  // Delay the capture clock behind the reference
+  // The capture registers take the reference from the core side of its pad, so the output pad's delay lies in
+  // the data path only. The second delay moves the capture edge by about the first one's length, which puts
+  // the receive window's setup and hold margins near each other at the slow and fast corners.
+  wire capture_ref;
+
+  clock_delay u_rx_delay (
+    .clk_in  (ref_out),
+    .clk_out (capture_ref)
+  );
+
   // Select the receive capture clock
   clock_mux u_rx_clock (
-    .clk0    (ref_in),
+    .clk0    (capture_ref),
     .clk1    (clk),
     .select  (test_mode),
     .clk_out (rx_clk)

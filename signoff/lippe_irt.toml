@@ -81,7 +81,7 @@ name = [
   "u_pad_bist_done/pad",
   "u_pad_bist_fail/pad"
 ]
-reason = "The board load of 10 pF lies above the pads' Liberty limits at the slow corner (2.6 pF for sg13g2_IOPadOut30mA, 0.67 pF for sg13g2_IOPadInOut30mA), while their delay tables reach 30 pF and 10 pF; each pad pin is held to its tables' range."
+reason = "The board load of 10 pF lies above the Liberty limit of sg13g2_IOPadOut30mA at the slow corner (2.6 pF), while its delay tables reach 30 pF; each pad pin is held to its tables' range."
 
 # Registers at the transmit and cycle-sync pins, clocked on the falling edge on purpose
 [[timing.offset]]
@@ -112,7 +112,6 @@ input_ns = [0.0, 0.0]
 [[timing.port]]
 name = ["p*_ref_clk"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 
 [[timing.port]]
