@@ -14,6 +14,7 @@ foreach master $sram_masters {
 # Liberty limits every pin, clock pins too, to a fanout of 8.
 set clock_fanout 8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set capture_tree_cell sg13g2_buf_8
 
 # Transmit window
 # The forwarded reference leaves through three delay cells, and the transmit data needs one more
@@ -76,7 +77,7 @@ proc open_corners {name {corners {slow fast}} {propagated 1}} {
 # Keep the reference delay cells, the transmit delay cells and their nets from repair
 # The resizer takes them for plain buffers and would remove them, and the mark is not kept in the database.
 proc protect_delay_cells {} {
-  set cells [get_cells -quiet -hierarchical *u_delay.u_stage*]
+  set cells [get_cells -quiet -hierarchical *_delay.u_stage*]
   if {[llength $cells] == 0} {
     error "no reference delay cells found"
   }

@@ -7,12 +7,35 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 log_slack "placed, ideal clocks"
 
-# Build the tree from the clk pad
+# Build the tree from the clk pad, with each port's capture branch taken off its reference
+# The tree builder traces through the divider and the delay cells, counts the capture registers as sinks
+# of the core tree, and clocks the divider over 1 ns early to balance them. That moves the forwarded
+# reference against the transmit data, so the branch is joined again only after the tree is built.
+set capture_inputs {}
+foreach port {0 1 2 3} {
+  set input [[[ord::get_db_block] findInst u_core.u_rmii_clock${port}.u_rx_delay.u_stage1] findITerm A]
+  set net [$input getNet]
+  $net setDoNotTouch 0
+  [$input getInst] setDoNotTouch 0
+  lappend capture_inputs $input $net
+  $input disconnect
+}
 log_step "clock tree"
 clock_tree_synthesis -sink_clustering_size $clock_fanout -buf_list $clock_buffers
+foreach {input net} $capture_inputs {
+  $input connect $net
+}
 
 # Read the constraints again, now against the built tree
 read_constraints_built 1
+
+# Buffer each port's capture clock
+# The capture clocks exist only from here on, so the tree builder left the few capture registers on their
+# clock mux, and sign-off wants a buffered tree on every clock.
+foreach port {0 1 2 3} {
+  set net [get_nets -of_objects [get_pins u_core.u_rmii_clock${port}.u_rx_clock.u_cell/X]]
+  insert_buffer -buffer_cell $capture_tree_cell -net $net -buffer_name capture_tree_$port -net_name capture_tree_$port
+}
 estimate_parasitics -placement
 log_slack "after the tree"
 

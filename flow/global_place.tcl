@@ -66,6 +66,20 @@ foreach pad [concat [find_insts_of sg13g2_IOPadOut*] [find_insts_of sg13g2_IOPad
 }
 log_step "$moved cells moved beside their output pads"
 
+# Move each port's capture clock branch beside its reference pad
+# The branch taps the reference in front of its pad, and its capture registers stand beside the receive
+# pads around it, so a branch placed elsewhere lengthens the reference net and the capture clock alike.
+set block [ord::get_db_block]
+set branch 0
+foreach port {0 1 2 3} {
+  lassign [in_front_of [[$block findInst u_pad_p${port}_ref_clk] findITerm c2p]] x y
+  foreach name {u_rx_delay.u_stage1 u_rx_delay.u_stage2 u_rx_delay.u_stage3 u_rx_clock.u_cell} {
+    [$block findInst u_core.u_rmii_clock${port}.$name] setLocation $x $y
+    incr branch
+  }
+}
+log_step "$branch capture clock cells moved beside their reference pads"
+
 # Move the few registers that capture an input pad, and the gates before them, beside the pad
 # An input whose cone reaches a clock or reset pin, or more than a handful of registers within
 # a few gates (buffers and inverters not counted), feeds a tree and stays where placement put
