@@ -360,6 +360,123 @@ Findings
        exact edge is not covered yet, because the bench keeps its random
        lengths out of the band at the limit.
 
+Forwarded references on output pads
+-----------------------------------
+
+The electrical check of the first whole sign-off (so-01) found the four
+reference pad pins at 10.39 pF, past the 10 pF end of the bidirectional pad's
+tables. The references were therefore moved to sg13g2_IOPadOut30mA, and the
+receive capture registers to a clock taken from the core side of each
+reference behind a second delay (``pN_rx_clk``). The changed plan was worked
+through once more before it was built, for the receive and transmit budgets at
+the slow, typical and fast corners, the tracking between each reference and
+its data, the divider's reset and test mode. The faults and the answers are
+below. Figures marked as model estimates come from table look-ups and a
+one-port timing model without wires; the others name their run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - R28
+     - sg13g2_IOPadOut30mA has a Liberty capacitance limit of 2.63 pF at the
+       slow corner and no slew limit of its own, so the 10 pF board load would
+       break the capacitance and slew limits on the references, as on every
+       other output.
+     - high
+     - The pad pins are listed as board-facing macro pins, which the sign-off
+       command holds to the delay tables' range (30 pF) and whose slew it does
+       not judge, with the reason. The change does remove the one real
+       excess, the 10.39 pF beyond the bidirectional pad's tables.
+     - Sign-off electrical check on the routed layout.
+   * - R29
+     - A hold multicycle counts launch-clock periods unless told otherwise. On
+       the hand-over from the 20 ns capture clock it would move the hold check
+       20 ns back, to a core edge that never loads, and leave the real edge
+       untimed.
+     - medium
+     - Both hand-over multicycles are given with ``-end`` and count core
+       cycles, so the hold check stays at the core edge that launched the
+       capture.
+     - Sign-off hold of the hand-over registers in ``func`` and ``bist``.
+   * - R30
+     - The functional reset's release at the capture registers is timed
+       against the capture clock, which arrives 1.8 ns (fast) to 4.2 ns (slow)
+       after the core edge at the divider (model), so removal would miss.
+     - medium
+     - The registers keep their reset and the removal check stays timed. The
+       layout delays the reset's release at each port's capture registers and
+       repairs hold and removal against the capture clocks at the slow corner
+       alone, where their latency is exact.
+     - Sign-off removal at both corners.
+   * - R31
+     - Without case analysis on ``test_mode``, core_clk also reaches the
+       capture registers through the clock mux, and receive setup reads
+       -0.85 ns (model). In ``shift`` a divided capture clock would time the
+       capture registers at half rate.
+     - medium
+     - ``func`` and ``bist`` hold ``test_mode`` at 0, and ``shift`` creates no
+       reference or capture clock, so the capture registers are on
+       ``core_clk`` there.
+     - Sign-off timing in all three modes.
+   * - R32
+     - If the dividers left reset on the raw ``rst_n``, ports at the two ends
+       of the die could start one core cycle apart and their references would
+       be 180 degrees apart.
+     - medium
+     - The dividers and phase registers are reset by the functional reset,
+       released by one register of the core reset synchronizer, so all four
+       start on the same core edge.
+     - Sign-off recovery and removal at the dividers; the testbench's phase
+       assertion in every run.
+   * - R33
+     - Transmit setup depends on where the falling ``clk`` edge lands, by the
+       duty cycle and the ``clk`` pad's falling delay, and the new reference
+       pad rises about 0.10 ns faster than the old one at the slow corner.
+     - medium
+     - The constraints take the 45% to 55% duty cycle as uncertainty on every
+       path between the two edges and the specification's input edges at
+       ``clk``. The transmit tables in the specification are redone with
+       sg13g2_IOPadOut30mA for the reference.
+     - Sign-off setup and hold of the transmit pins at both corners.
+   * - R34
+     - The receive budget took 4.05 ns for the output pad, which is the old
+       pad's falling delay; the rising delay of the new pad is 4.17 ns at the
+       slow corner.
+     - low
+     - The receive tables use the rising delay of sg13g2_IOPadOut30mA into
+       10 pF, 4.18 ns (slow) and 1.84 ns (fast) before derating.
+     - The specification's receive tables.
+   * - R35
+     - The dividers are on scan chains, so after scan the references start in
+       arbitrary phases and ``rmii_phase`` need not match them.
+     - low
+     - A chip reset after test mode is required before functional use, as
+       for every other register on a chain.
+     - Integration notes, test-mode entry.
+
+The same work found the receive margins sound: setup +2.53 ns (slow) and hold
++3.04 ns (fast) in the model, with the ends of the board delay (2 ns and
+13 ns) the binding cases, since setup and hold move in opposite directions
+with it. It also found what the change gives up. The reference pad's delay,
+its on-chip variation and the reference's board load are now in the data path
+only, and a separate I/O supply corner against the core's could take setup to
+about +1.7 ns (pads slow, core fast), which the kit's joint corners do not let
+sign-off judge.
+
+The first layout of the change showed one more fault. The clock tree builder
+traced through the divider and both delays, counted the capture registers as
+sinks of the core tree, and clocked each divider over 1 ns early to balance
+them, which moved the references against the transmit data (setup -0.81 ns at
+the slow corner at global route). The capture branch is therefore taken off
+its reference while the tree is built, and the capture cells are placed beside
+the reference pad, since one branch placed 600 um away had lengthened its
+reference and capture clock by 0.6 ns and 0.8 ns.
+
 Protocol models
 ---------------
 

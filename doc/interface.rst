@@ -8,8 +8,8 @@ specification.
 Pins
 ----
 
-Every pin has a pad. Outputs use sg13g2_IOPadOut30mA, the RMII references
-sg13g2_IOPadInOut30mA with the input enabled, and inputs sg13g2_IOPadIn.
+Every pin has a pad. Outputs, the RMII references among them, use
+sg13g2_IOPadOut30mA, and inputs sg13g2_IOPadIn.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ sg13g2_IOPadInOut30mA with the input enabled, and inputs sg13g2_IOPadIn.
      - Side
      - Function
    * - ``p0_ref_clk`` .. ``p3_ref_clk``
-     - inout (driven, read back)
+     - out
      - west (0, 1), east (2, 3)
      - 50 MHz RMII reference to the PHY; low while ``rst_n`` is low
    * - ``pN_txd[1:0]``, ``pN_tx_en``

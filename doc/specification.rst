@@ -32,7 +32,7 @@ core is ``irt_core``.
    * - Receive lane
      - ``rmii_rx``
      - 4
-     - captures dibits with the read-back reference, finds the preamble and
+     - captures dibits with the capture clock, finds the preamble and
        delimiter, assembles bytes, checks CRC-32, timestamps the frame start,
        parses the header, reassembles fragments
    * - Transmit lane
@@ -45,7 +45,7 @@ core is ``irt_core``.
      - ``rmii_clock``
      - 4
      - divide-by-2 register, fixed delay to the reference pad, phase enable,
-       read-back clock selection
+       capture delay and receive clock selection
    * - Cycle timer
      - ``cycle_timer``
      - 1
@@ -127,10 +127,12 @@ Clocks, resets and modes
        transmit data on its rising edge; ``p0_ref_clk`` also times the
        cycle-sync outputs
    * - ``p0_rx_clk`` .. ``p3_rx_clk``
-     - the reference read back through its own pad; the constraints time it
-       as ``pN_ref_clk`` and create no clock of its own
+     - divide-by-2 of ``core_clk``: the reference on the core side of its
+       pad, behind a second delay of three cells, defined at the output of
+       the clock mux ``u_rx_clock`` in that port's ``rmii_clock``
      - 20 ns
-     - captures that port's receive dibits
+     - captures that port's receive dibits; in test mode the mux gives the
+       capture registers ``clk``
    * - ``spi_sck``
      - port ``spi_sck``
      - 50 ns at the fastest
@@ -575,6 +577,9 @@ Budget conditions
    * - Reference delay in ``rmii_clock``
      - two sg13g2_dlygate4sd3_1 and one sg13g2_dlygate4sd2_1 in series,
        1.61 ns (slow) and 0.69 ns (fast)
+   * - Capture delay in ``rmii_clock``
+     - the same three cells again, between the reference delay and the
+       receive clock mux
    * - Tester inputs in ``shift``
      - change 10% to 15% of the period after the ``clk`` edge at the pins
        (4 ns to 6 ns at 40 ns), outputs strobed 20% of the period before the
@@ -590,41 +595,60 @@ RMII receive
 ~~~~~~~~~~~~
 
 The PHY launches receive data on the rising edge of the reference at its pin.
-The chip captures the dibits with the same reference read back through its
-own pad (``pN_rx_clk``), so the 4.2 ns of the reference's output pad is common
-to clock and data and drops out of the capture. The capture registers stand
-beside the pads.
+Each reference leaves on sg13g2_IOPadOut30mA, whose delay tables reach 30 pF,
+because the bidirectional pad's tables end at 10 pF and its own pin puts the
+net at 10.39 pF. The capture registers are clocked from the core side of the
+reference (``pN_rx_clk``): the reference delay's output feeds the pad and a
+second delay of the same three cells, then the receive clock mux and a
+buffer. The output pad's delay, 4.18 ns (slow) to 1.84 ns (fast) into 10 pF,
+is therefore in the data path only, and the capture delay moves the capture
+edge later by about the same amount at each corner as the pad's spread would
+ask at the slow one. Without it the setup margin at the slow corner would be
+1.03 ns and the hold margin at the fast one 3.42 ns; with it they are
+2.56 ns and 2.70 ns. The capture registers stand beside the receive pads and
+the capture branch beside the reference pad. Both tables start at the
+reference delay's output, which is common to the pad and the capture branch.
 
 .. table:: RMII receive, setup at the capture register (ns, slack)
 
    ==========================================  ====================================================================  ========  ========
    Item                                        Cell, pin and arc                                                     Slow      Fast
    ==========================================  ====================================================================  ========  ========
-   next reference edge at the pin              reference period                                                      20.00     20.00
-   read-back through the reference pad, early  sg13g2_IOPadInOut30mA p2c from pad, cell_rise, at the pad's own edge  0.12      0.05
+   next reference edge                         reference period                                                      20.00     20.00
+   capture delay, early                        2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise  1.53      0.65
    receive clock select, early                 sg13g2_mux2_2 X from A0, cell_rise                                    0.27      0.13
+   reference pad out, late                     sg13g2_IOPadOut30mA pad from c2p, cell_rise, 10 pF                    -4.39     -1.93
    PHY clock-to-out and board                  input delay, maximum                                                  -13.00    -13.00
    data pad, late                              sg13g2_IOPadIn p2c from pad, cell_fall, 1.2 ns edge                   -1.24     -0.90
    pad to register wire (estimate)                                                                                   -0.10     -0.05
    setup                                       sg13g2_dfrbp_1 D to CLK, setup_rising                                 -0.21     -0.09
    uncertainty                                                                                                       -0.30     -0.30
-   **slack**                                   at least 0                                                            **5.55**  **5.85**
+   **slack**                                   at least 0                                                            **2.56**  **4.51**
    ==========================================  ====================================================================  ========  ========
 
 .. table:: RMII receive, hold at the capture register (ns, slack)
 
-   =========================================  ====================================================  ========  ========
-   Item                                       Cell, pin and arc                                     Slow      Fast
-   =========================================  ====================================================  ========  ========
-   PHY clock-to-out and board                 input delay, minimum                                  2.00      2.00
-   data pad, early                            sg13g2_IOPadIn p2c from pad, cell_rise, 0.12 ns edge  0.12      0.05
-   read-back through the reference pad, late  sg13g2_IOPadInOut30mA p2c from pad, cell_rise         -0.14     -0.06
-   receive clock select, late                 sg13g2_mux2_2 X from A0, cell_rise                    -0.30     -0.15
-   clock net (estimate)                                                                             -0.05     -0.05
-   hold                                       sg13g2_dfrbp_1 D to CLK, hold_rising                  0.05      0.02
-   uncertainty                                                                                      -0.05     -0.05
-   **slack**                                  at least 0                                            **1.64**  **1.77**
-   =========================================  ====================================================  ========  ========
+   =========================================  ====================================================================  ========  ========
+   Item                                       Cell, pin and arc                                                     Slow      Fast
+   =========================================  ====================================================================  ========  ========
+   PHY clock-to-out and board                 input delay, minimum                                                  2.00      2.00
+   reference pad out, early                   sg13g2_IOPadOut30mA pad from c2p, cell_rise, 10 pF                    3.97      1.75
+   data pad, early                            sg13g2_IOPadIn p2c from pad, cell_rise, 0.12 ns edge                  0.12      0.05
+   capture delay, late                        2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise  -1.69     -0.72
+   receive clock select, late                 sg13g2_mux2_2 X from A0, cell_rise                                    -0.30     -0.15
+   capture buffer and wire (estimate)                                                                               -0.40     -0.20
+   hold                                       sg13g2_dfrbp_1 D to CLK, hold_rising                                  0.05      0.02
+   uncertainty                                                                                                      -0.05     -0.05
+   **slack**                                  at least 0                                                            **3.70**  **2.70**
+   =========================================  ====================================================================  ========  ========
+
+The margins hold for any board delay between the input delay's limits
+(2 ns and 13 ns), since setup and hold move in opposite directions with it.
+What the capture no longer tracks is the reference pad itself: its delay, its
+on-chip variation and its load are now in the data path. Each picofarad of
+board load on the reference above 10 pF costs about 0.11 ns of setup at the
+slow corner, and a slow PHY edge at the receive pins costs setup through the
+input pad's falling delay (about 0.55 ns per ns of edge at the slow corner).
 
 The capture registers hand each dibit to ``core_clk`` registers that load at
 the core edge 20 ns after the divider's rising edge (the next edge at which
@@ -632,8 +656,9 @@ the core edge 20 ns after the divider's rising edge (the next edge at which
 assertion. The table gives the tighter relation, the core edge 10 ns after the
 divider edge, so it also covers a hand-over that loads one cycle earlier. The
 core tree is common to the divider and the hand-over register up to the port,
-so only its skew enters. The hold check of the hand-over has 6.63 ns (slow)
-and 2.85 ns (fast).
+so only its skew enters. The hold check of the hand-over stays at the core
+edge that launched the capture, where the capture clock arrives about 4.5 ns
+(slow) and 2.0 ns (fast) after the core edge.
 
 .. table:: RMII receive, hand-over to core_clk, setup (ns, slack)
 
@@ -643,15 +668,15 @@ and 2.85 ns (fast).
    core edge after the divider edge               core_clk period                                                      10.00     10.00
    divider register, late                         sg13g2_dfrbp_1 Q from CLK, cell_rise                                 -0.44     -0.21
    reference delay, late                          2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise  -1.69     -0.72
-   reference pad out, late                        sg13g2_IOPadInOut30mA pad from c2p, cell_rise, 10 pF                 -4.43     -1.95
-   reference pad read-back, late                  sg13g2_IOPadInOut30mA p2c from pad, cell_rise                        -0.14     -0.06
+   capture delay, late                            2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise  -1.69     -0.72
    receive clock select, late                     sg13g2_mux2_2 X from A0, cell_rise                                   -0.30     -0.15
+   capture buffer and wire (estimate)                                                                                  -0.40     -0.20
    capture register, late                         sg13g2_dfrbp_1 Q from CLK, cell_rise                                 -0.48     -0.22
    wires (estimate)                                                                                                    -0.15     -0.10
    setup                                          sg13g2_dfrbp_1 D to CLK, setup_rising                                -0.21     -0.09
    core tree skew, divider to hand-over register                                                                       -0.15     -0.15
    uncertainty                                                                                                         -0.30     -0.30
-   **slack**                                      at least 0                                                           **1.72**  **6.06**
+   **slack**                                      at least 0                                                           **4.19**  **7.14**
    =============================================  ===================================================================  ========  ========
 
 RMII transmit
@@ -682,9 +707,9 @@ sg13g2_dlygate4sd3_1 and one sg13g2_dlygate4sd2_1.
    output pad                                     sg13g2_IOPadOut30mA pad from c2p, cell_rise, 10 pF                   4.39      1.93
    divider register                               sg13g2_dfrbp_1 Q from CLK, cell_rise                                 -0.40     -0.19
    reference delay                                2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise  -1.53     -0.65
-   reference pad                                  sg13g2_IOPadInOut30mA pad from c2p, cell_rise, 10 pF                 -4.00     -1.76
+   reference pad                                  sg13g2_IOPadOut30mA pad from c2p, cell_rise, 10 pF                   -3.97     -1.75
    tree skew and rise-fall difference (estimate)                                                                       0.15      0.15
-   **latest change**                              at most 6.70 (7 less uncertainty)                                    **5.95**  **6.18**
+   **latest change**                              at most 6.70 (7 less uncertainty)                                    **5.98**  **6.19**
    =============================================  ===================================================================  ========  ========
 
 .. table:: RMII transmit, earliest data change after the reference edge at the pins (ns)
@@ -701,9 +726,9 @@ sg13g2_dlygate4sd3_1 and one sg13g2_dlygate4sd2_1.
    output pad                                     sg13g2_IOPadOut30mA pad from c2p, cell_fall, 10 pF                   3.72      1.38
    divider register                               sg13g2_dfrbp_1 Q from CLK, cell_rise                                 -0.44     -0.21
    reference delay                                2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise  -1.69     -0.72
-   reference pad                                  sg13g2_IOPadInOut30mA pad from c2p, cell_rise, 10 pF                 -4.43     -1.95
+   reference pad                                  sg13g2_IOPadOut30mA pad from c2p, cell_rise, 10 pF                   -4.39     -1.93
    tree skew and rise-fall difference (estimate)                                                                       -0.15     -0.15
-   **earliest change**                            at least 2.05 (2 plus uncertainty)                                   **2.61**  **3.38**
+   **earliest change**                            at least 2.05 (2 plus uncertainty)                                   **2.65**  **3.40**
    =============================================  ===================================================================  ========  ========
 
 The worst margin is 0.52 ns, for setup at the fast corner, because the delay
@@ -711,10 +736,9 @@ cells speed up more than the falling input edge of the ``clk`` pad does. The
 third cell balances it against the hold margin at the slow corner (0.56 ns).
 Two sg13g2_dlygate4sd3_1 alone leave 0.40 ns, and one sg13g2_dlygate4sd3_1
 with one sg13g2_dlygate4sd1_1 (0.94 ns at the slow corner) leaves only
-0.12 ns. Reference and data leave through different pad cells
-(sg13g2_IOPadInOut30mA and sg13g2_IOPadOut30mA), whose delays into 10 pF
-differ by 0.03 ns to 0.31 ns at the slow corner, and the tables include that
-difference. Paths from rising-edge registers into the transmit registers have
+0.12 ns. Reference and data leave through the same pad cell
+(sg13g2_IOPadOut30mA) into the same load, so the two pad delays track, and
+only on-chip variation separates them. Paths from rising-edge registers into the transmit registers have
 half a cycle, at least 4.5 ns at 45% duty cycle.
 
 The window holds only while each transmit register drives its pad directly,
@@ -772,9 +796,9 @@ registers in the same phase, and timed against ``p0_ref_clk`` at its pad pin.
    output pad                                     sg13g2_IOPadOut30mA pad from c2p, cell_rise, 10 pF                   4.39      1.93
    divider register                               sg13g2_dfrbp_1 Q from CLK, cell_rise                                 -0.40     -0.19
    reference delay                                2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise  -1.53     -0.65
-   reference pad                                  sg13g2_IOPadInOut30mA pad from c2p, cell_rise, 10 pF                 -4.00     -1.76
+   reference pad                                  sg13g2_IOPadOut30mA pad from c2p, cell_rise, 10 pF                   -3.97     -1.75
    tree skew and rise-fall difference (estimate)                                                                       0.25      0.25
-   **latest change**                              at most 11.70 (20 - 8 less uncertainty)                              **6.50**  **6.73**
+   **latest change**                              at most 11.70 (20 - 8 less uncertainty)                              **6.53**  **6.74**
    =============================================  ===================================================================  ========  ========
 
 .. table:: Cycle-sync outputs, earliest change after the reference edge at the pins (ns)
@@ -791,9 +815,9 @@ registers in the same phase, and timed against ``p0_ref_clk`` at its pad pin.
    output pad                                     sg13g2_IOPadOut30mA pad from c2p, cell_fall, 10 pF                   3.72      1.38
    divider register                               sg13g2_dfrbp_1 Q from CLK, cell_rise                                 -0.44     -0.21
    reference delay                                2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise  -1.69     -0.72
-   reference pad                                  sg13g2_IOPadInOut30mA pad from c2p, cell_rise, 10 pF                 -4.43     -1.95
+   reference pad                                  sg13g2_IOPadOut30mA pad from c2p, cell_rise, 10 pF                   -4.39     -1.93
    tree skew and rise-fall difference (estimate)                                                                       -0.25     -0.25
-   **earliest change**                            at least 0.05                                                        **2.73**  **3.50**
+   **earliest change**                            at least 0.05                                                        **2.77**  **3.52**
    =============================================  ===================================================================  ========  ========
 
 SPI
