@@ -8,6 +8,38 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Check that the constraints reach every endpoint
 check_constrained
 
+# Thin out the cells around the inner macro corners
+# Wires from the pin edges and from the north and south channels turn into the centre channel and
+# the strips at the macro corners, and at full density the cells' own wires there took global routing
+# over the adjusted capacity. Each corner gets three squares outside its macro. The corners on the
+# banks' outer edges face only the edge channels and are left out.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set edge_reach [to_dbu [expr {$macro_edge_channel + 1.0}]]
+set zone [to_dbu $corner_zone]
+set zones 0
+foreach inst [find_macros] {
+  set box [$inst getBBox]
+  foreach corner_x [list [$box xMin] [$box xMax]] side_x {-1 1} {
+    foreach corner_y [list [$box yMin] [$box yMax]] side_y {-1 1} {
+      if {$corner_y - [$core yMin] <= $edge_reach || [$core yMax] - $corner_y <= $edge_reach} {
+        continue
+      }
+      foreach {reach_x reach_y} [list $side_x [expr {-$side_y}] [expr {-$side_x}] $side_y $side_x $side_y] {
+        set far_x [expr {min(max($corner_x + $reach_x * $zone, [$core xMin]), [$core xMax])}]
+        set far_y [expr {min(max($corner_y + $reach_y * $zone, [$core yMin]), [$core yMax])}]
+        if {$far_x == $corner_x || $far_y == $corner_y} {
+          continue
+        }
+        create_blockage -region [list [to_um [expr {min($corner_x, $far_x)}]] [to_um [expr {min($corner_y, $far_y)}]] \
+          [to_um [expr {max($corner_x, $far_x)}]] [to_um [expr {max($corner_y, $far_y)}]]] -max_density $corner_density
+        incr zones
+      }
+    }
+  }
+}
+log_step "$zones corner zones held to a cell density of $corner_density%"
+
 # Spread the cells, weighting nets by timing
 # Without the weights the placed core_clk slack fell from +1.2 ns to -0.4 ns and global routing
 # overflowed by 2,185 tracks instead of 35.

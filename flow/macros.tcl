@@ -110,4 +110,79 @@ foreach first $macros {
 # Keep cells a halo away from the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Leave the centre channel beside the schedule and descriptor SRAMs without rows
+# All vertical wiring past these macro rows runs in the centre channel and the strips. Rows there
+# bring the grid's via stacks from Metal1 to TopMetal1, which take about half the vertical tracks
+# of their gcell, and cells whose own wires compete with the wires passing through.
+proc clear_channel_rows {west east} {
+  global macro_halo
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set x_low [$west_box xMax]
+  set x_high [$east_box xMin]
+  set y_low [expr {min([$west_box yMin], [$east_box yMin]) - [to_dbu $macro_halo]}]
+  set y_high [expr {max([$west_box yMax], [$east_box yMax]) + [to_dbu $macro_halo]}]
+  set cleared 0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+      odb::dbRow_destroy $row
+      incr cleared
+    }
+  }
+  log_step [format "%d rows cleared between %s and %s (%.2f to %.2f um high)" $cleared \
+    [$west getName] [$east getName] [to_um $y_low] [to_um $y_high]]
+}
+
+foreach kind {sched desc} {
+  clear_channel_rows [$block findInst u_core.u_${kind}0.u_macro] [$block findInst u_core.u_${kind}1.u_macro]
+}
+
+# Widen the halo along each pin edge
+# The SRAMs' inputs reach the pin edge through the first rows and jog along it to their pins, and one
+# row below the schedule SRAMs' pins global routing stayed a track over the adjusted capacity.
+proc clear_pin_edge_rows {inst} {
+  global macro_halo pin_edge_halo
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set y_low [$box yMax]
+    set y_high [expr {[$box yMax] + [to_dbu $pin_edge_halo]}]
+  } else {
+    set y_low [expr {[$box yMin] - [to_dbu $pin_edge_halo]}]
+    set y_high [$box yMin]
+  }
+  set x_low [expr {[$box xMin] - [to_dbu $macro_halo]}]
+  set x_high [expr {[$box xMax] + [to_dbu $macro_halo]}]
+  set cleared 0
+  foreach row [$::block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $y_low || [$row_box yMin] >= $y_high || [$row_box xMax] <= $x_low || [$row_box xMin] >= $x_high} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set step [$row getSpacing]
+    set row_left [$row_box xMin]
+    set row_right [$row_box xMax]
+    set row_y [$row_box yMin]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x_low - $row_left) / $step}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $::block ${name}_left $site $row_left $row_y $orient HORIZONTAL $left_sites $step
+    }
+    set right_start [expr {$row_left + (($x_high - $row_left + $step - 1) / $step) * $step}]
+    set right_sites [expr {($row_right - $right_start) / $step}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $::block ${name}_right $site $right_start $row_y $orient HORIZONTAL $right_sites $step
+    }
+    incr cleared
+  }
+  log_step [format "%d rows cut back along the pin edge of %s" $cleared [$inst getName]]
+}
+
+foreach inst [find_macros] {
+  clear_pin_edge_rows $inst
+}
+
 save_stage 3_macros

@@ -117,6 +117,7 @@ set macro_channel_north 150
 set macro_channel_south 150
 set macro_min_gap 40
 set macro_halo 10
+set pin_edge_halo 20
 
 # Power grid
 set ring_layers {TopMetal1 TopMetal2}
@@ -186,6 +187,12 @@ set capture_registers 8
 # Scan, repair and spares take the starting 53% to about 59% here; the limit leaves the
 # clock tree, hold buffers and decap room before routing.
 set place_density 0.50
+# Around each inner macro corner, three squares of this side outside the macro are held to this
+# cell density, in percent. A side of 75 um closes the 150 um north and south channels at their ends.
+# At 100 um the cells pushed out of the corners filled the crossing of the north channels with the
+# centre channel, which then overflowed by 116 tracks.
+set corner_zone 75
+set corner_density 30
 set place_utilization_max 0.65
 
 # Picture

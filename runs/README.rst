@@ -121,3 +121,12 @@ with the checks bench, size, placement, routing, power, slack and rtl). Hold at 
      - 0
      - 59,402 synthesized; die 8.96 mm2
      - `so-01 <so-01.rst>`_
+   * - gr-01
+     - global route, references timed at one corner; routed once as a check
+     - +0.812 (one corner, slow); -3.634 placed, transmit pins with ideal references
+     - 0 (one corner); -43.30 placed
+     - +0.091 (after the global-route repair)
+     - 0 at global route (198 before)
+     - 0 router violations
+     - 59,430; 59% placed, core 2,268.00 um
+     - `gr-01 <gr-01.rst>`_

@@ -180,6 +180,29 @@ def main():
             if left < m[2] + halo and right > m[0] - halo and bottom < m[3] + halo and top > m[1] - halo:
                 intruders += 1
     check(intruders == 0, f"{intruders} cells inside an SRAM halo of {halo:.0f} um")
+
+    # Keep-outs for routing: the pin-edge halos and the centre channel beside the schedule and descriptor SRAMs
+    pin_halo = float(settings["pin_edge_halo"])
+    keep_outs = []
+    for macro in macros:
+        m = box(macro)
+        if ORIENT_OF.get(comps[macro][3], comps[macro][3]) == "MX":
+            keep_outs.append((macro + " pin edge", (m[0] - halo, m[3], m[2] + halo, m[3] + pin_halo)))
+        else:
+            keep_outs.append((macro + " pin edge", (m[0] - halo, m[1] - pin_halo, m[2] + halo, m[1])))
+    for kind in ("sched", "desc"):
+        west, east = box(f"u_core.u_{kind}0.u_macro"), box(f"u_core.u_{kind}1.u_macro")
+        keep_outs.append((f"centre channel beside u_{kind}0 and u_{kind}1",
+                          (west[2], min(west[1], east[1]) - halo, east[0], max(west[3], east[3]) + halo)))
+    for label, area in keep_outs:
+        inside = 0
+        for name in cells:
+            if comps[name][1] is None:
+                continue
+            left, bottom, right, top = box(name)
+            if left < area[2] and right > area[0] and bottom < area[3] and top > area[1]:
+                inside += 1
+        check(inside == 0, f"{inside} cells in the {label} keep-out")
     unplaced = [n for n in cells if comps[n][1] is None]
     check(not unplaced, f"{len(unplaced)} cells unplaced")
 
