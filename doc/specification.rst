@@ -184,11 +184,17 @@ is written by its remaining bits.
 A reset of the SPI transfer alone (``spi_cs_n`` raised in the middle of a
 word) discards the partial word: no register or memory is written and no read
 is started. After the chip reset ends, no port accepts a frame and the SPI
-accepts no transfer until the arm flag is set, which takes at most 6 core
-cycles after ``rst_n`` rises with ``spi_cs_n`` high (two for the reset
-synchronizer, two for the ``spi_cs_n`` synchronizer, one for the flag and one
-for the release of the SPI reset). The first transfer may
-then start (``spi_cs_n`` fall) 100 ns after ``rst_n`` rises.
+accepts no transfer until the arm flag is set. Counted from the first rising
+edge of ``clk`` at which ``rst_n`` is high, the flag is set at exactly the
+sixth edge: two edges for the reset synchronizer, one for the register that
+releases the functional reset, two for the ``spi_cs_n`` synchronizer and one
+for the flag. The ``spi_cs_n`` synchronizer first samples the pin at the
+fourth edge. A transfer whose ``spi_cs_n`` falls before the fourth edge is
+therefore ignored to its end. One whose ``spi_cs_n`` falls after the fourth
+edge is taken, provided that its first ``spi_sck`` rise comes after the sixth.
+On silicon, a ``rst_n`` rise close to an edge can be seen one edge later, so
+the host starts its first transfer (``spi_cs_n`` fall) 100 ns after ``rst_n``
+rises.
 
 The chip must be reset after BIST, because the SRAMs then hold test patterns.
 

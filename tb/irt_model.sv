@@ -22,6 +22,10 @@ package irt_model_pkg;
   localparam realtime PRIORITY_MARGIN = 50.0;
   localparam realtime HELD_MARGIN = 50.0;
 
+  // Arming of the SPI after the chip reset, in core clock edges counted from the first edge that finds rst_n high
+  localparam int ARM_EDGE = 6;
+  localparam int CS_SAMPLE_EDGE = 4;
+
   function automatic realtime need_ns(int length);
     return (length + 20) * 80.0;
   endfunction
@@ -112,6 +116,12 @@ package irt_model_pkg;
         first_failure = reason;
       if (failures <= 30)
         $display("BENCH FAIL: %s (at %0t)", reason, $realtime);
+    endfunction
+
+    // Take the first transfer after a chip reset only if spi_cs_n was still high at the sampling edge
+    // and the shift logic is released before the first SCK rise
+    function bit spi_taken(realtime first_edge, realtime cs_fall, realtime first_rise);
+      return cs_fall > first_edge + (CS_SAMPLE_EDGE - 1) * period && first_rise > first_edge + (ARM_EDGE - 1) * period;
     endfunction
 
     function void note(string text);

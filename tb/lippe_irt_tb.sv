@@ -1364,6 +1364,31 @@ module lippe_irt_tb;
     expect_reg(A_IRQ_ENABLE, 32'hFFFF_FFFF, 0, "write started 5 ns after rst_n rose");
     expect_reg(A_COUNTERS + 1, 32'hFFFF_FFFF, 0, "RX_FRAMES[1] for a frame started right after reset");
 
+    // Start the first transfer in each core cycle around the arming of the SPI
+    step("arm edge", "first transfers whose spi_cs_n falls 0 to 6 core cycles after rst_n rises are taken only from the fourth edge on");
+    for (int k = 0; k < 7; k++) begin
+      realtime first_edge;
+      realtime cs_fall;
+      bit taken;
+      rst_n = 1'b0;
+      model.on_reset($realtime);
+      #(100.0);
+      @(posedge clk);
+      #(1.0);
+      rst_n = 1'b1;
+      first_edge = $realtime - 1.0 + period_ns;
+      cs_fall = first_edge + (k - 1) * period_ns + 3.0;
+      wait_until(cs_fall);
+      taken = model.spi_taken(first_edge, cs_fall, cs_fall + spi.setup + spi.half_period);
+      spi.write(A_IRQ_ENABLE, 32'h0000_0010 + k);
+      expect_reg(A_IRQ_ENABLE, 32'hFFFF_FFFF, taken ? 32'h0000_0010 + k : 32'h0,
+                 $sformatf("first transfer with spi_cs_n falling %.0f ns after the first edge", cs_fall - first_edge));
+      if (taken)
+        $display("  spi_cs_n fell in core cycle %0d after rst_n rose: the write was taken", k);
+      else
+        $display("  spi_cs_n fell in core cycle %0d after rst_n rose: the write was ignored", k);
+    end
+
     // Abort a transfer with the SPI reset alone, then start the next at the minimum gap
     step("spi_cs_n alone", "cs_n high for 100 ns in the middle of a word, then the next transfer");
     spi.gap = 100.0;
