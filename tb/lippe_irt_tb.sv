@@ -1390,12 +1390,14 @@ module lippe_irt_tb;
     end
 
     // Abort a transfer with the SPI reset alone, then start the next at the minimum gap
-    step("spi_cs_n alone", "cs_n high for 100 ns in the middle of a word, then the next transfer");
+    step("spi_cs_n alone", "cs_n high for 100 ns in the middle of a word, then the next transfer with its first SCK rise 25 ns after cs_n falls");
     spi.gap = 100.0;
     spi.stop_after = 30;
     spi.write(A_IRQ_ENABLE, 32'h0000_0007);
     spi.stop_after = 0;
+    spi.setup = 0.0;
     reg_write(A_IRQ_ENABLE, 32'h0000_0003);
+    spi.setup = 25.0;
     expect_reg(A_IRQ_ENABLE, 32'hFFFF_FFFF, 3, "transfer after cs_n reset of minimum length");
 
     // Assert both resets together at their minimum length
