@@ -787,6 +787,17 @@ module lippe_irt_tb;
     wait_delivered(100000.0);
     model.finish_step("carrier toggling");
     check_counters("carrier toggling");
+
+    // Toggle crs_dv from the first preamble nibble on, as a PHY may for as long as it still holds bits after the carrier
+    step("carrier toggling from the preamble", "frames whose crs_dv is low on the first dibit of every nibble, preamble included, are received whole on every port");
+    for (int p = 0; p < 4; p++) begin
+      job = make_job(p, station((p + 2) % 4), -1, 90);
+      job.crs_toggle_bytes = job.wire_bytes.size();
+      send(job);
+    end
+    wait_delivered(100000.0);
+    model.finish_step("carrier toggling from the preamble");
+    check_counters("carrier toggling from the preamble");
   endtask
 
   // Fragments on the wire and the gate while a cut frame is open
