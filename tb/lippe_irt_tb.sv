@@ -1136,6 +1136,86 @@ module lippe_irt_tb;
     reg_write(A_CONTROL, 0);
   endtask
 
+  // Record where transmissions start on the first port of each side
+  realtime tx_starts[4][$];
+  always @(posedge p0_tx_en) tx_starts[0].push_back($realtime);
+  always @(posedge p2_tx_en) tx_starts[2].push_back($realtime);
+
+  function automatic bit started_between(int port, realtime from, realtime to);
+    foreach (tx_starts[port][i])
+      if (tx_starts[port][i] >= from && tx_starts[port][i] <= to)
+        return 1;
+    return 0;
+  endfunction
+
+  // Clear entry 0 of a port with a write whose last SCK rise comes a number of core cycles from its send time,
+  // and tell whether the local frame still left
+  task automatic race_entry(int port, int send_time, int offset, output bit sent);
+    logic [15:0] address = (port < 2 ? A_SCHED_WEST : A_SCHED_EAST) + 16'd1;
+    logic [31:0] high_word = {1'b1, 1'b1, 6'd63, 2'd0, 3'd4, 11'd64, 8'h00};
+    realtime start;
+    realtime last_rise;
+    wait_cycle_start();
+    start = $realtime;
+    last_rise = start + send_time + offset * period_ns;
+    wait_until(last_rise - (spi.setup + spi.half_period + 55 * 2.0 * spi.half_period));
+    reg_write(address, {1'b0, high_word[30:0]});
+    wait_until(start + send_time + 7000.0);
+    sent = started_between(port, start + send_time - 500.0, start + send_time + 500.0);
+    reg_write(address, high_word);
+  endtask
+
+  // Race a host write against the engine's read of the same entry on a west and an east port
+  task automatic schedule_race();
+    int send_times[4] = '{5000, 5010, 5020, 5030};
+    int low = -60;
+    int high = 0;
+    bit sent;
+    watchdog_us = 2500.0;
+    step("schedule race", "a write that clears entry 0 of ports 0 and 2 races their local start, and both sides decide it at the same write time");
+    bring_up(16200, 12000, 4'b0000, 2);
+    write_cells(0, 63, make_frame(station(1), station(0), -1, ETHERTYPE_TEST, serial++, 64), 0, 8);
+    enable_switch(4'b0000);
+    model.enabled = 0;
+    foreach (send_times[t]) begin
+      int won;
+      int lost;
+      for (int side = 0; side < 2; side++)
+        write_entry(2 * side, 0, send_times[t], 0, 64, 4, 0, 63, 1);
+
+      // Bracket the last write that still clears entry 0 of port 0, then halve the bracket
+      race_entry(0, send_times[t], low, sent);
+      if (sent)
+        model.fail($sformatf("schedule race: a write %0d cycles ahead of the send time did not clear entry 0 of port 0", -low));
+      race_entry(0, send_times[t], high, sent);
+      if (!sent)
+        model.fail($sformatf("schedule race: a write %0d cycles from the send time cleared entry 0 of port 0 before it was read", high));
+      won = low;
+      lost = high;
+      while (lost - won > 1) begin
+        int middle = (won + lost) / 2;
+        race_entry(0, send_times[t], middle, sent);
+        if (sent)
+          lost = middle;
+        else
+          won = middle;
+      end
+
+      // Repeat the two closest writes on port 2
+      race_entry(2, send_times[t], won, sent);
+      if (sent)
+        model.fail($sformatf("schedule race: send time %0d, a write %0d cycles from it cleared port 0 but not port 2", send_times[t], won));
+      race_entry(2, send_times[t], lost, sent);
+      if (!sent)
+        model.fail($sformatf("schedule race: send time %0d, a write %0d cycles from it cleared port 2 but not port 0", send_times[t], lost));
+      $display("  send time %0d: a write whose last SCK rise is %0d cycles from it clears the entry on both sides, one at %0d cycles does not",
+               send_times[t], won, lost);
+      low = won - 8;
+      high = lost + 8;
+    end
+    model.enabled = 1;
+  endtask
+
   // Host interface
   task automatic test_spi();
     logic [31:0] data;
@@ -1247,6 +1327,7 @@ module lippe_irt_tb;
     check_counters("spi");
     reg_write(A_COUNTERS, 0);
     expect_reg(A_COUNTERS, 32'hFFFF_FFFF, 0, "RX_FRAMES[0] after a clear");
+    schedule_race();
   endtask
 
   // Drive random pins before the first reset
