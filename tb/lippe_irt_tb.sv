@@ -26,6 +26,7 @@ module lippe_irt_tb;
   localparam logic [15:0] A_AGE_TIME = 16'h001D;
   localparam logic [15:0] A_HOST_CELLS = 16'h001E;
   localparam logic [15:0] A_COUNTERS = 16'h0020;
+  localparam logic [15:0] A_RX_STAMP = 16'h0034;
   localparam logic [15:0] A_SCHED_WEST = 16'h1000;
   localparam logic [15:0] A_SCHED_EAST = 16'h1400;
   localparam logic [15:0] A_DESC_WEST = 16'h2000;
@@ -168,6 +169,9 @@ module lippe_irt_tb;
     phy2.board_delay = delay;
     phy3.board_delay = delay;
   endtask
+
+  // Allowance on RX_STAMP for the delimiter's own dibits, the hand-over and the read of TIME_LO
+  localparam int STAMP_TOLERANCE = 100;
 
   // Host access
   task automatic reg_write(logic [15:0] address, logic [31:0] data);
@@ -1165,6 +1169,37 @@ module lippe_irt_tb;
     reg_write(address, high_word);
   endtask
 
+  // Compare each port's RX_STAMP with the time at the delimiter of its last good frame
+  task automatic receive_stamps();
+    logic [31:0] time_low;
+    logic [31:0] stamp;
+    realtime read_at;
+    step("receive stamps", "RX_STAMP of every port follows the delimiter of its last good frame");
+    for (int pass = 0; pass < 2; pass++)
+      for (int p = 0; p < 4; p++) begin
+        rx_job job;
+        longint offset;
+        read_at = $realtime;
+        reg_read(A_TIME_LO, time_low);
+        job = make_job(p, station((p + 1) % 4), -1, 64 + 40 * pass);
+        job.not_before = $realtime + 500.0 * p;
+        send(job);
+        wait_delivered(20000.0);
+        #(1000.0);
+        wait_delivered(20000.0);
+        reg_read(A_RX_STAMP + 16'(p), stamp);
+
+        // Take TIME_LO as sampled when the core takes the read, 1250 ns after the transfer starts
+        offset = longint'(stamp) - (longint'(time_low) + longint'(job.delimiter_time - read_at - 1250.0));
+        if ($isunknown(stamp) || offset < -STAMP_TOLERANCE || offset > STAMP_TOLERANCE + 200)
+          model.fail($sformatf("receive stamps: RX_STAMP[%0d] reads %0d, %0d ns from the time at the delimiter", p, stamp, offset));
+        else
+          $display("  RX_STAMP[%0d] is %0d ns after the time at the delimiter", p, offset);
+      end
+    model.finish_step("receive stamps");
+    check_counters("receive stamps");
+  endtask
+
   // Race a host write against the engine's read of the same entry on a west and an east port
   task automatic schedule_race();
     int send_times[4] = '{5000, 5010, 5020, 5030};
@@ -1327,6 +1362,7 @@ module lippe_irt_tb;
     check_counters("spi");
     reg_write(A_COUNTERS, 0);
     expect_reg(A_COUNTERS, 32'hFFFF_FFFF, 0, "RX_FRAMES[0] after a clear");
+    receive_stamps();
     schedule_race();
   endtask
 
