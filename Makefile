@@ -93,7 +93,12 @@ ci:
 	echo "$$passed passed, 0 failed"
 
 # Whole sign-off of the final layout, which the layout names as SIGNOFF_INPUTS
+# The project's checks keep their logs for the sign-off checklist, and each is shown to fail on its bad input.
 signoff: $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) -j 8; status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j 8; status=$$?; \
+	$(MAKE) --no-print-directory checks-log; \
+	if grep -L '^exit 0$$' $(CHECKS_BUILD)/logs/*.log | grep -q .; then echo "checks: failed:"; grep -L '^exit 0$$' $(CHECKS_BUILD)/logs/*.log; status=1; \
+	else echo "checks: all passed"; fi; \
+	$(MAKE) --no-print-directory checks-fail || status=1; exit $$status
 
 FORCE:

@@ -15,6 +15,7 @@ foreach master $sram_masters {
 set clock_fanout 8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set capture_tree_cell sg13g2_buf_8
+set scan_load_cell sg13g2_buf_1
 
 # Transmit window
 # The forwarded reference leaves through three delay cells, and the transmit data needs one more

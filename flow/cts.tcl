@@ -7,6 +7,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 log_slack "placed, ideal clocks"
 
+# Buffer each divider's scan load
+# The chains are stitched by location, and one divider's next register stood 530 um away. Its wire on the
+# reference net slowed that reference by 0.4 ns at the slow corner and closed the port's transmit window.
+foreach port {0 1 2 3} {
+  set divider [get_cells u_core.u_rmii_clock${port}.divider*]
+  set net [get_nets -of_objects [get_pins -of_objects $divider -filter "direction == output"]]
+  set scan_loads [get_pins -of_objects $net -filter "direction == input && name == SCD"]
+  if {[llength $scan_loads] != 1} {
+    error "divider of port $port drives [llength $scan_loads] scan inputs"
+  }
+  set location [lmap value [lrange [[[ord::get_db_block] findInst [get_full_name $divider]] getLocation] 0 1] {to_um $value}]
+  insert_buffer -buffer_cell $scan_load_cell -load_pins $scan_loads -location $location \
+    -buffer_name divider_scan_$port -net_name divider_scan_$port
+}
+
 # Build the tree from the clk pad, with each port's capture branch taken off its reference
 # The tree builder traces through the divider and the delay cells, counts the capture registers as sinks
 # of the core tree, and clocks the divider over 1 ns early to balance them. That moves the forwarded

@@ -43,7 +43,7 @@ layout: $(LAYOUT_BUILD)/reports/placed_timing.txt $(LAYOUT_BUILD)/lippe_irt_plac
 # Stamp each stage's inputs by content: the stamp's date moves only when the sum does
 $(LAYOUT_BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@cat $(layout_from_$*) $(layout_script_$*) $(LAYOUT_COMMON) $(LAYOUT_SDC) | sha256sum > $@.new
+	@cat $(layout_from_$*) $(layout_script_$*) $(LAYOUT_COMMON) $(LAYOUT_SDC) $(SDC_FILES) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: $* inputs changed"; fi
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(LAYOUT_BUILD)/$(stage).sum: $(layout_from_$(stage)) $(LAYOUT_SDC)))

@@ -109,8 +109,20 @@ foreach port {0 1 2 3} {
     [$block findInst u_core.u_rmii_clock${port}.$name] setLocation $x $y
     incr branch
   }
+
+  # Take the divider's own inverter along, which the move above left where the divider stood
+  # Left 640 um away, its wire to the divider's D pin loaded nothing of the reference, but the inverter's
+  # input hangs on the divider's output, which is the reference itself.
+  set divider [$block findInst [get_full_name [get_cells u_core.u_rmii_clock${port}.divider*]]]
+  set driver [[$divider findITerm D] getNet]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setLocation $x $y
+      incr branch
+    }
+  }
 }
-log_step "$branch capture clock cells moved beside their reference pads"
+log_step "$branch capture clock cells and divider inverters moved beside their reference pads"
 
 # Move the few registers that capture an input pad, and the gates before them, beside the pad
 # An input whose cone reaches a clock or reset pin, or more than a handful of registers within
