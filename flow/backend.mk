@@ -3,20 +3,20 @@
 BACKEND_COMMON := flow/corners.tcl
 
 # Stages in order, each with its script and the file it starts from
-BACKEND_STAGES := 9_cts 10_decap 11_global_route 12_reference 12_shift 13_route 14_fill
+BACKEND_STAGES := 9_cts 10_decap 10_shift 11_global_route 12_reference 13_route 14_fill
 layout_script_9_cts := flow/cts.tcl $(BACKEND_COMMON)
 layout_script_10_decap := flow/decap.tcl $(BACKEND_COMMON)
+layout_script_10_shift := flow/shift_repair.tcl $(BACKEND_COMMON)
 layout_script_11_global_route := flow/global_route.tcl $(BACKEND_COMMON)
 layout_script_12_reference := flow/reference_hold.tcl $(BACKEND_COMMON)
-layout_script_12_shift := flow/shift_repair.tcl $(BACKEND_COMMON)
 layout_script_13_route := flow/detail_route.tcl $(BACKEND_COMMON)
 layout_script_14_fill := flow/fill.tcl $(BACKEND_COMMON)
 layout_from_9_cts := $(LAYOUT_BUILD)/8_placed.def
 layout_from_10_decap := $(LAYOUT_BUILD)/9_cts.def
-layout_from_11_global_route := $(LAYOUT_BUILD)/10_decap.def
+layout_from_10_shift := $(LAYOUT_BUILD)/10_decap.def
+layout_from_11_global_route := $(LAYOUT_BUILD)/10_shift.def
 layout_from_12_reference := $(LAYOUT_BUILD)/11_global_route.def
-layout_from_12_shift := $(LAYOUT_BUILD)/12_reference.def
-layout_from_13_route := $(LAYOUT_BUILD)/12_shift.def
+layout_from_13_route := $(LAYOUT_BUILD)/12_reference.def
 layout_from_14_fill := $(LAYOUT_BUILD)/13_route.def
 
 $(foreach stage,$(BACKEND_STAGES),$(eval $(LAYOUT_BUILD)/$(stage).sum: $(layout_from_$(stage)) $(LAYOUT_SDC)))

@@ -1,7 +1,7 @@
 # Detailed route
 
 source [file join [file dirname [info script]] corners.tcl]
-open_corners 12_shift {slow fast} 1
+open_corners 12_reference {slow fast} 1
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

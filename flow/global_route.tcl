@@ -1,7 +1,7 @@
 # Global route and antenna repair
 
 source [file join [file dirname [info script]] corners.tcl]
-open_corners 10_decap {slow fast} 1
+open_corners 10_shift {slow fast} 1
 
 # Route signals and clocks on Metal2 to Metal5
 # Metal2 carries the cells' pin access, so its capacity is cut most.

@@ -6,8 +6,10 @@ source [file join [file dirname [info script]] corners.tcl]
 # The earlier stages repair against the functional constraints, where test_mode is 0. The reset
 # bypass that the tester drives in shift crosses the die twice before it reaches the falling-edge
 # transmit registers, which capture it half a 40 ns period later, and it missed that by 0.23 ns.
+# The stage comes before the global-route stage, whose two-corner repair then mends what this one
+# costs the functional paths: done after it, it took the functional reset's recovery 2.3 ns short.
 set ::env(LAYOUT_SDC) constraints/shift.sdc
-open_corners 12_reference {slow} 1
+open_corners 10_decap {slow} 1
 
 # Route globally again, as the global-route stage does
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -31,4 +33,4 @@ log_slack "repaired in shift"
 
 global_connect
 check_supply_pins
-save_stage 12_shift
+save_stage 10_shift
