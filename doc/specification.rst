@@ -1154,7 +1154,12 @@ Coordinates are the lower-left corner of each macro in die coordinates, in
 pl-03, where the core starts at 362.88 um in both directions. Macros are
 placed at R0 or MX only, because their supply pins run vertically on Metal4.
 Every macro has its pins on one long edge, which faces a channel of logic.
-Each macro keeps a 10 um halo.
+Each macro keeps a 10 um halo, and 20 um along its pin edge. The centre
+channel has no rows beside the schedule and descriptor SRAMs, and three
+75 um squares outside each inner macro corner are held to 30% cell density.
+Without these the global route ran 198 tracks over the adjusted capacity, 152
+of them on Metal2 in the centre channel, where the grid's via stacks take half
+the vertical tracks of a gcell (run gr-01).
 
 .. list-table:: Macro places (pl-03)
    :header-rows: 1
@@ -1225,7 +1230,8 @@ aligned to the inner edge of their column.
    * - Centre channel
      - 348.8 wide, between the west and east macros
      - vertical wiring between the channels and the centre band, SPI logic
-       near the north pads, test control and BIST near the south pads
+       near the north pads, test control and BIST near the south pads; no
+       rows beside the schedule and descriptor SRAMs, so only wires pass there
 
 Vertical wires pass the macro rows only through the centre channel and the
 strips, because Metal4 is blocked over the macros and Metal5 runs

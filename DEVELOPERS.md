@@ -1,0 +1,35 @@
+# Working on Lippe-IRT
+
+## Build folder
+
+Every stage writes under `build/`. Make it a link to an empty folder outside
+the checkout before the first build, for example:
+
+    mkdir -p /var/cache/lippe_irt/build && ln -sfn /var/cache/lippe_irt/build build
+
+The link is not committed, so CI and every release run begin empty. A stage
+is redone when the content of its inputs changes, not their dates.
+
+## Locked limits
+
+`signoff/lippe_irt.limits.toml` holds the specification's targets as the
+project's lock gives them, and nobody edits it here. When a new lock is handed
+out, copy it over the checkout from the folder LOCK that it comes in, leaving
+the project's own list of open items alone:
+
+    rsync -rl --exclude pending LOCK/ .
+
+`signoff run signoff/lippe_irt.toml --only lock` compares the copy with the
+lock. Items that stay open are listed, each with its reason, in
+`signoff/pending`; a reason that starts with `tool:` marks a limit of the
+sign-off command itself, and the README names the project's check that stands
+in for it.
+
+## Order of work
+
+1. `make ci` before every landing (about 15 minutes).
+2. `make layout` and `make backend` for a layout, judged at placement and
+   global route before detailed routing.
+3. `make signoff` from a clean checkout for a release, then
+   `signoff run signoff/lippe_irt.toml --record` on the same views to write
+   `runs/signoff.csv`, and `make handoff RUN=NAME` for the hand-off views.
