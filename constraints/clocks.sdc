@@ -11,11 +11,12 @@ create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_
 if {$sdc_mode ne "shift"} {
 
   # Forwarded RMII references, on their own pads
-  # The dividers leave reset together, so the four references are in phase. Each clock is defined on its pad
-  # cell's pad pin, where the timer traces its latency from clk through the divider, the delay and the pad.
+  # The dividers leave reset together, so the four references are in phase. Each clock is defined on its
+  # output port, where the timer traces its latency from clk through the divider, the delay and the pad, and
+  # where the PHY sees its edge.
   foreach port {0 1 2 3} {
     create_generated_clock -name p${port}_ref_clk -source [get_ports clk] -master_clock core_clk -divide_by 2 \
-      [get_pins u_pad_p${port}_ref_clk/pad]
+      [get_ports p${port}_ref_clk]
   }
 
   # Receive capture clocks, taken from the core side of each reference
