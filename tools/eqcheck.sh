@@ -84,7 +84,7 @@ liberty_files: [$lib_list]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk', 'spi_sck', 'p0_ref_clk', 'p1_ref_clk', 'p2_ref_clk', 'p3_ref_clk']
+clock: ['clk', 'spi_sck']
 control_rule: off
 clock_gates: as_enables
 threads: $EQ_THREADS
