@@ -23,7 +23,9 @@ args = parser.parse_args()
 # and TM2Fil). Shapes on Metal2 and Metal4 stand upright, along those layers' wires. Small shapes
 # of 1 um width, the rules' least, follow the large ones, because the wires over the rows leave
 # few wide gaps and the 800 um windows over the centre band need 25% on every metal.
-# Activ and GatPoly fill share one pattern of 11 by 5 um, so that the two keep 1.2 um apart.
+# Activ and GatPoly fill share one pattern of 11 by 5 um, so that the two keep 1.2 um apart. The pattern
+# fills 25% Activ and 25% GatPoly, above the global minimums of 35% and 15% less what the cells bring, because
+# the centre channel has no rows and its area counts with fill alone.
 METALS = [
     ("Metal1", 8, 0.6, [(5.0, 2.0, 1.2)]),
     ("Metal2", 10, 0.45, [(1.0, 5.0, 0.5), (1.0, 1.5, 0.45)]),
@@ -42,8 +44,8 @@ NO_METAL_FILL = (160, 0)
 EDGE_SEAL = (39, 0)
 ACTIV = 1
 GATPOLY = 5
-ACTIV_BOX = (0.0, 0.0, 3.4, 3.4)
-GATPOLY_BOX = (4.6, 1.0, 9.6, 2.4)
+ACTIV_BOX = (0.0, 0.0, 3.4, 4.0)
+GATPOLY_BOX = (4.6, 0.6, 9.6, 3.4)
 DEVICE_PITCH = (11.0, 5.0)
 DEVICE_KEEPOUT = 1.2
 SEAL_MARGIN = 5.0

@@ -48,10 +48,10 @@ def main():
     missing = []
     for port in range(4):
         clocks = {clock for group, clock in groups if group == f"port{port}"}
-        if "core_clk'" not in clocks or f"p{port}_ref_clk" not in clocks:
+        if "core_clk'" not in clocks or f"p{port}_rx_clk" not in clocks:
             missing.append(f"port{port}")
     if missing:
-        print(f"FAIL port_skew: no registers found for {', '.join(missing)} on the falling core clock edge and its reference")
+        print(f"FAIL port_skew: no registers found for {', '.join(missing)} on the falling core clock edge and its capture clock")
         return 1
     # Compare each port's transmit registers with its reference divider
     for port in range(4):
