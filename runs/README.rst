@@ -130,3 +130,21 @@ with the checks bench, size, placement, routing, power, slack and rtl). Hold at 
      - 0 router violations
      - 59,430; 59% placed, core 2,268.00 um
      - `gr-01 <gr-01.rst>`_
+   * - rt-02
+     - routed, references on output pads, capture clock from the core side
+     - +0.497 (slow), +0.519 (fast), routed report
+     - 0
+     - +0.085 (fast)
+     - 1 track on 1 edge (adjusted capacity)
+     - 0 router violations
+     - 59,417 synthesized; core 2,268.00 um
+     - `rt-02 <rt-02.rst>`_
+   * - so-02
+     - whole sign-off from a clean checkout (make signoff)
+     - +0.380 (slow, recovery); shift +0.814
+     - 0
+     - +0.042 (shift, fast)
+     - 1 track on 1 edge (adjusted capacity)
+     - density rules AFil.g, GFil.g failed; LVS 25 of 25
+     - 59,389 synthesized; die 8.96 mm2
+     - `so-02 <so-02.rst>`_

@@ -11,67 +11,75 @@ host configures the chip over SPI.
 
 ![Layout of the final database: pad ring, eight SRAMs, standard cells, fill](doc/layout.png)
 
-The picture is drawn by `flow/picture.tcl` from the routed database of run
-rt-01 (pad ring, the eight SRAMs, standard cells under fill).
+The picture is drawn by `flow/picture.tcl` from the routed database of the
+release run so-02 (pad ring, the eight SRAMs, standard cells under fill).
 
-**The design is not signed off.** The whole sign-off (run so-01) passed 26
-checks, DRC and LVS among them, and left two items open, which
-`signoff/pending` lists: the load on the four reference pads, and the routing
-layer limit counted against the bond pads. Two checks that failed in so-01,
-`rtl` and `record`, were answered after it (below).
+**State.** The whole sign-off of run so-02, `make signoff` from a clean
+checkout at commit 7592ea0 (the design; later commits change documents,
+`signoff/pending`, `runs/signoff.csv` and the equivalence hook only), passed 28 checks and failed DRC on the global Activ and GatPoly densities
+(34.9% and 14.6% against 35% and 15%). The fill was made denser (commit
+ec86ad1, 35.2% and 15.9%), and run so-02b judges the refilled GDS by DRC alone:
+DRC_B. One item stays open in `signoff/pending`, a limit of the
+sign-off command itself (reason `tool:`): the layer check counts the 56
+signal ports' bond pads on TopMetal2 as signal shapes above Metal5. The
+floorplan check's layer test on the routed DEF (`make check-signal-layers`)
+stands in and passes: every routed signal wire lies on Metal1 to Metal5. The
+verdict of the command is therefore not SIGNOFF PASS; see `runs/so-02.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000 | testbench `+test=workload` | met |
-| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through` | met |
-| Planned size | about 32,000 cells; QUEUES 2 to 8 | 59,402 cells at QUEUES 2 | syn-03, so-01 | over the estimate; QUEUES at its smallest |
-| Starting utilization | 53% | 52.3% on the fixed core | rt-01 | met |
-| Setup at the slow corner with 5% OCV, every mode | closed | func +0.588 ns, shift +1.009 ns, bist +0.588 ns (typical +0.526 ns) | so-01 | met |
-| Hold at the slow and fast corners, every mode | closed | slow +0.290 ns, fast +0.079 ns (shift fast +0.079 ns) | so-01 | met |
-| Core clock insertion delay | at most 3.5 ns from the pad | 2.433 ns to the latest register | so-01 views, own check | met |
-| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.36%, VSS 0.31% at 111 mW | so-01 | met |
-| Supply current density | under 70% of the DC EM limit at 125 C | 37.5% at worst (Metal1, VDD) | so-01 currents, own check | met |
-| Antennas | clean | 0 nets | so-01 | met |
-| Density fill | within rules | density rules clean | so-01 | met |
-| DRC and LVS with seal ring and fill, no waiver | clean | DRC 0 markers counted, LVS 26 of 26 | so-01 | met |
-| Decap | at least 60% of free core row area | 63.1% | so-01 views, own check | met |
-| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.87%, farthest 171 um | so-01 views, own check | met |
-| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,004/4,004/4,004/4,003) | so-01 views, own check | met |
-| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-01 views, own check | met |
-| Electrical limits | Liberty and SDC | four reference pad pins at 10.39 pF against 10 pF | so-01 | open |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the 56 signal ports sit on their TopMetal2 bond pads | so-01 | open |
+| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000 | testbench `+test=workload`, so-02 | met |
+| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through`, so-02 | met |
+| Planned size | about 32,000 cells; QUEUES 2 to 8 | 59,389 cells at QUEUES 2 | so-02 | over the estimate; QUEUES at its smallest |
+| Die area, outline fixed at RTL freeze | at most 8,962,600 um2 | 8,962,599 um2 (2,993.76 um square) | so-02 | met |
+| Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.380 / +0.497 / +0.510 ns; shift +0.814 / +3.852 / +5.458 ns | so-02 | met |
+| Hold with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.254 / +0.164 / +0.082 ns; shift +0.247 / +0.119 / +0.042 ns | so-02 | met |
+| RMII receive and transmit against the forwarded references | closed at both corners | receive setup +2.72 ns (slow, worst +4.57 fast), hold +2.88 ns (fast); transmit setup +0.55 / +0.51 ns, hold +0.59 / +1.42 ns (slow / fast) | so-02 | met |
+| Core clock insertion delay | at most 3.5 ns from the pad | 2.566 ns to the latest register | so-02 views, own check | met |
+| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.38%, VSS 0.31% at 94.5 mW | so-02 | met |
+| Supply current density | under 70% of the DC EM limit at 125 C | 33.8% at worst (Metal1, VSS) | so-02 currents, own check | met |
+| Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28; the reference pads on sg13g2_IOPadOut30mA stay within their tables | so-02 | met |
+| Antennas | clean | 0 nets | so-02 | met |
+| DRC and LVS with seal ring and fill, no waiver | clean | so-02: LVS 25 of 25, DRC 2 density rules failed; so-02b on the refilled GDS: DRC_B | so-02, so-02b | DRC_STATE |
+| Global route overflow | none before detailed routing | 1 track on 1 edge over the adjusted capacity, none over the real tracks (198 tracks before gr-01) | so-02 layout | not met: one track left |
+| Decap | at least 60% of free core row area | 63.7% | so-02 views, own check | met |
+| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.86%, farthest 178 um | so-02 views, own check | met |
+| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,004/4,004/4,004/4,003) | so-02 views, own check | met |
+| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-02 views, own check | met |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-02, own check | open (tool) |
 
 The chip is flat, so the timing of the whole sign-off is its flat timing;
-there is no separate hierarchy to time across. Die 2,993.76 um square
-(8,962,599 um2), core 2,268.00 um square.
+there is no separate hierarchy to time across. Core 2,268.00 um square.
+`doc/signoff.rst` gives every target with its check, figure and state, and
+`doc/pad_list.rst` the pad list, both generated from so-02.
 
 ## Status
 
-- **RTL freeze.** The RTL is frozen at commit 3d88d56 ("Store control: one
-  index variable for each search loop"), and the outline with it: core
-  2,268.00 um and die 2,993.76 um square, fixed in `flow/settings.tcl`. Later
-  changes of the RTL go through the design review as a change.
-- **Testbench.** Nine runs, 9.9 s together in Verilator, pass on the RTL and
-  on the synthesized and final netlists (gate-level simulation in so-01).
-  Coverage reaches 90% of lines and branches; the mutant check catches 26 of
-  30 and 14 of 20 in control logic, exactly at its bars.
-- **Checks answered after so-01.** `rtl` could not read the RTL, because of
-  an internal assertion of synthesis's arithmetic extraction on one loop
-  variable; after the fix, `--only rtl` on the same views passed 6 of 6.
-  `record` had no row in `runs/signoff.csv`; a `--record` run writes it.
-- **Not yet run.** `make signoff` has not been run from a clean checkout: its
-  stages ran in the working build, and so-01 judged a copy of those views.
-  The final layout in the working build (07:01) differs from so-01's (06:36)
-  by the back end's last repair pass and has had slack, clocks, electrical
-  and antenna checked, not the whole sign-off.
-- **Weaknesses.** The global route still reports 247 tracks on 213 edges over
-  the adjusted capacity (none over the real tracks) at the west corners of
-  `u_fbank2` and `u_desc1`; detailed routing is clean there. Two-corner layout
-  sessions mix the forwarded references' latencies, so the flow judges the
-  transmit pins in one-corner sessions. A receive lane stores no express frame
-  while it holds a preemptable frame between fragments.
+- **RTL freeze and one change after it.** The RTL was frozen at commit
+  3d88d56. After the first whole sign-off (so-01) found the reference pad
+  pins at 10.39 pF, past the bidirectional pad's tables, the references were
+  moved to output pads and the receive capture registers to a clock taken
+  from the core side of each reference (commit fcec3dd). The change was
+  reviewed before it was built (design review, R28 to R35).
+- **Testbench.** Nine runs pass on the RTL and on the synthesized and final
+  netlists (gate-level simulation 18 of 18 in so-02). Coverage passes, and the
+  mutant check catches 28 of 30 and 17 of 20 in control logic (bars 26 and
+  14); `tb/README.rst` gives the survivors, four of them equivalent with the
+  argument, and one weakness without a test.
+- **Record.** `runs/signoff.csv` was written by the sign-off command's
+  `--record` on the working build's final views, which are byte for byte those
+  of so-02 (same commit, same thread count).
+- **Hand-off.** `make handoff RUN=so-02` builds the views of the release
+  database into `build/handoff/` with a manifest of checksums; nothing there
+  is committed.
+- **Weaknesses.** The transmit window has about 0.5 ns of margin on each side
+  at the slow corner and depends on each divider and its delay cells standing
+  at their pad. A receive lane stores no express frame while it holds a
+  preemptable frame between fragments. The hand-off SPEF is extracted with
+  the kit's max, nom and min rules, while the sign-off command scales its
+  nominal rules by 1.12 and 0.88.
 
 ## Using the repository
 
@@ -80,8 +88,9 @@ there is no separate hierarchy to time across. Die 2,993.76 um square
 | `make ci` | the test command: design description and testbench on the RTL, synthesis, the layout through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, early sign-off of the constraints on the placed DEF |
 | `make synth` | synthesis to `build/syn/lippe_irt.v` |
 | `make layout` | floorplan, pad ring, macros, power grid, scan, placement, spares, picture and floorplan check |
-| `make signoff` | every stage to the final GDS and views, then the sign-off command and the project's own checks |
+| `make signoff` | every stage to the final GDS and views, then the sign-off command, the project's own checks with their logs, and each check on its bad input |
 | `make checks`, `make checks-fail` | the project's own checks, and each of them on its bad input |
+| `make handoff RUN=NAME` | the hand-off views in `build/handoff/` from the final database: GDS, netlists, LEF, Liberty, SPEF, SDC of each mode, pad list, manifest |
 | `make model` | the 802.3br preemption models (outside CI) |
 
 `.ci/run` installs what the build needs and runs `make ci`. Make `build/` a
@@ -100,5 +109,9 @@ names with their versions. rumur runs the protocol models.
 - `doc/interface.rst`: pins, registers and timing constants
 - `doc/design_review.rst`: the review table
 - `doc/integration.rst`: notes for board and chip integration
+- `doc/signoff.rst`: the sign-off checklist of the release run (generated)
+- `doc/pad_list.rst`: the pad list (generated)
+- `tb/README.rst`: the testbench runs and the mutant survivors
+- `DEVELOPERS.md`: the build folder, the locked limits and the order of work
 - `runs/README.rst`: the run table and the records of runs that decided something
 - `tools/README.rst`: the tools and what each step runs
