@@ -12,7 +12,8 @@ host configures the chip over SPI.
 ![Layout of the final database: pad ring, eight SRAMs, standard cells, fill](doc/layout.png)
 
 The picture is drawn by `flow/picture.tcl` from the routed database of the
-release run so-02 (pad ring, the eight SRAMs, standard cells under fill).
+release run so-02: pad ring, the eight SRAMs, the standard cells in grey, and the
+centre-channel keep-outs beside the schedule and descriptor SRAMs in black.
 
 **State.** The whole sign-off of run so-02, `make signoff` from a clean
 checkout at commit 7592ea0 (the design; later commits change documents,
