@@ -110,3 +110,12 @@ The setup at the slow corner is a recovery check: the functional reset's
 release at port 3's capture registers (+0.380 ns). Hold at the fast corner in
 shift is a scan hop (+0.042 ns). Not run here: the protocol models
 (``make model``), which are outside the sign-off.
+
+so-02b
+------
+
+``signoff run signoff/lippe_irt.toml --only drc -j 12`` on the clean
+checkout at ec86ad1, after ``make build/layout/final.gds`` redid only the GDS
+merge and fill (final DEF sha256 8f22da38..., unchanged). The density deck
+reported no marker: AFil.g and GFil.g pass on the refilled GDS.
+The main and extra rules were still running when this record was written; their verdict is not part of it.
