@@ -148,3 +148,12 @@ with the checks bench, size, placement, routing, power, slack and rtl). Hold at 
      - density rules AFil.g, GFil.g failed; LVS 25 of 25
      - 59,389 synthesized; die 8.96 mm2
      - `so-02 <so-02.rst>`_
+   * - so-02b
+     - DRC of the refilled GDS of so-02
+     - 
+     - 
+     - 
+     - 
+     - DRC 3 of 3, density rules pass
+     - 
+     - `so-02 <so-02.rst>`_

@@ -118,4 +118,10 @@ so-02b
 checkout at ec86ad1, after ``make build/layout/final.gds`` redid only the GDS
 merge and fill (final DEF sha256 8f22da38..., unchanged). The density deck
 reported no marker: AFil.g and GFil.g pass on the refilled GDS.
-The main and extra rules were still running when this record was written; their verdict is not part of it.
+The whole DRC passed on the refilled GDS::
+
+    PASS  drc          3 of 3 items passed, 2784 s
+            note: not counted: 1014 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_*)
+
+With so-02b, every check of the sign-off command passes on the release database but the
+top_layer item, which stays open as a limit of the command (its stand-in passes).

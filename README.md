@@ -20,8 +20,7 @@ checkout at commit 7592ea0 (the design; later commits change documents,
 `signoff/pending`, `runs/signoff.csv` and the equivalence hook only), passed 28 checks and failed DRC on the global Activ and GatPoly densities
 (34.9% and 14.6% against 35% and 15%). The fill was made denser (commit
 ec86ad1, 35.2% and 15.9%), and run so-02b judges the refilled GDS by DRC alone:
-its density deck reports no marker (AFil.g and GFil.g pass); the verdict of
-its main and extra rules is in `runs/so-02.rst`. One item stays open in `signoff/pending`, a limit of the
+DRC passes, 3 of 3 items. One item stays open in `signoff/pending`, a limit of the
 sign-off command itself (reason `tool:`): the layer check counts the 56
 signal ports' bond pads on TopMetal2 as signal shapes above Metal5. The
 floorplan check's layer test on the routed DEF (`make check-signal-layers`)
@@ -44,7 +43,7 @@ verdict of the command is therefore not SIGNOFF PASS; see `runs/so-02.rst`.
 | Supply current density | under 70% of the DC EM limit at 125 C | 33.8% at worst (Metal1, VSS) | so-02 currents, own check | met |
 | Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28; the reference pads on sg13g2_IOPadOut30mA stay within their tables | so-02 | met |
 | Antennas | clean | 0 nets | so-02 | met |
-| DRC and LVS with seal ring and fill, no waiver | clean | so-02: LVS 25 of 25, DRC 2 density rules failed; so-02b on the refilled GDS: density rules pass, see `runs/so-02.rst` for the whole DRC verdict | so-02, so-02b | see the run record |
+| DRC and LVS with seal ring and fill, no waiver | clean | so-02: LVS 25 of 25, DRC 2 density rules failed; so-02b on the refilled GDS: DRC 3 of 3, no marker counted (1,014 Pad.fR markers inside the pad cells noted by the command) | so-02, so-02b | met |
 | Global route overflow | none before detailed routing | 1 track on 1 edge over the adjusted capacity, none over the real tracks (198 tracks before gr-01) | so-02 layout | not met: one track left |
 | Decap | at least 60% of free core row area | 63.7% | so-02 views, own check | met |
 | Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.86%, farthest 178 um | so-02 views, own check | met |
