@@ -125,3 +125,5 @@ The whole DRC passed on the refilled GDS::
 
 With so-02b, every check of the sign-off command passes on the release database but the
 top_layer item, which stays open as a limit of the command (its stand-in passes).
+LVS and the other layout checks were not run again on the refilled GDS: only
+the fill shapes changed, and they join no net.
