@@ -25,7 +25,10 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $stra
   -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers [list $rail_layer TopMetal1]
+# Join the rails to the TopMetal1 straps by stacks three cuts wide
+# A stack as wide as the strap blocked half the Metal2 and Metal4 tracks of its gcell on every row,
+# and with a strap every 75.6 um those columns held the last track of global route overflow.
+add_pdn_connect -grid core_grid -layers [list $rail_layer TopMetal1] -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # Cross each SRAM's Metal4 supply pins with Metal5 straps

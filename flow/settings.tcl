@@ -129,6 +129,7 @@ set rail_width 0.44
 set strap_width 3.0
 set strap_pitch 75.6
 set strap_offset 13.6
+set rail_via_columns 3
 # Macro straps on Metal5 take about 11 of every 95 Metal5 tracks over an SRAM, and one pair
 # sits 10 um from the pin edge, across the short VDD! pins there.
 set macro_strap_layer Metal5
