@@ -1159,7 +1159,10 @@ channel has no rows beside the schedule and descriptor SRAMs, and three
 75 um squares outside each inner macro corner are held to 30% cell density.
 Without these the global route ran 198 tracks over the adjusted capacity, 152
 of them on Metal2 in the centre channel, where the grid's via stacks take half
-the vertical tracks of a gcell (run gr-01).
+the vertical tracks of a gcell (run gr-01). The stacks from the rails to the
+TopMetal1 straps are held to three cuts across, which returns about half of
+those tracks. With stacks as wide as the strap, one track stayed over at the
+south-west corner of ``u_sched0`` (run gr-02).
 
 .. list-table:: Macro places (pl-03)
    :header-rows: 1
@@ -1282,7 +1285,8 @@ Power grid
      - 3 um straps at 75.6 um pitch
    * - Standard-cell rails
      - Metal1, along every row
-     - 0.44 um, joined to every TopMetal1 strap by a via stack
+     - 0.44 um, joined to every TopMetal1 strap by a via stack at most three
+       cuts wide
    * - SRAM supply
      - Metal5, horizontal across each macro
      - 2 um straps, a VDD and VSS pair 2 um apart every 40 um, one pair 10 um

@@ -157,3 +157,12 @@ with the checks bench, size, placement, routing, power, slack and rtl). Hold at 
      - DRC 3 of 3, density rules pass
      - 
      - `so-02 <so-02.rst>`_
+   * - gr-02
+     - global route and route of so-02's netlist, rail stacks three cuts wide
+     - +0.310 (sign-off slack)
+     - 0
+     - +0.063 (sign-off slack)
+     - 0 at global route (1 before)
+     - 0 router violations
+     - 59,389 synthesized
+     - `gr-02 <gr-02.rst>`_
