@@ -339,6 +339,26 @@ form one linked list per queue and a free list.
      - reserved; the remainder of a cut frame is held by the port's egress
        select, not by its descriptor
 
+After the chip reset, each queue manager chains the 256 descriptors of its
+side into the free list. It writes one descriptor per core cycle in address
+order. Descriptor n gets ``next`` = n + 1 (descriptor 255 gets 0), and all its
+other bits are 0. Counted from the first rising edge of ``clk`` at which
+``rst_n`` is high, as for the arm flag in the section Resets, descriptor n is
+written at edge n + 5, so the last one is written at edge 260. The descriptor
+memories keep their contents through a reset, and a descriptor that has not
+been written yet reads as the word it held before.
+
+A host read of a descriptor memory pauses the initialization of that side for
+five core cycles. The edges are counted from the SCK rise that samples the
+read's last address bit, and the first ``core_clk`` edge after that rise is
+the first. No descriptor is written at the seventh to eleventh edges, the read
+takes its word at the eighth, and the initialization resumes at the twelfth
+with the descriptor that was next. Every such read therefore ends the
+initialization five cycles later. A read transfer that is cut short after its
+last address bit has already made its request (section SPI), so it pauses the
+initialization in the same way. On silicon, an SCK rise close to a core edge
+can be seen one edge later.
+
 Frame banks and slot round
 --------------------------
 

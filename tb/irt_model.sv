@@ -26,6 +26,13 @@ package irt_model_pkg;
   localparam int ARM_EDGE = 6;
   localparam int CS_SAMPLE_EDGE = 4;
 
+  // Free-list initialization: the edge that writes descriptor 0, counted like ARM_EDGE, and the edges of a
+  // descriptor read's pause, counted from the first core edge after the SCK rise of its last address bit
+  localparam int INIT_FIRST_EDGE = 5;
+  localparam int INIT_STOP_EDGE = 7;
+  localparam int INIT_READ_EDGE = 8;
+  localparam int INIT_RESUME_EDGE = 12;
+
   function automatic realtime need_ns(int length);
     return (length + 20) * 80.0;
   endfunction
@@ -122,6 +129,29 @@ package irt_model_pkg;
     // and the shift logic is released before the first SCK rise
     function bit spi_taken(realtime first_edge, realtime cs_fall, realtime first_rise);
       return cs_fall > first_edge + (CS_SAMPLE_EDGE - 1) * period && first_rise > first_edge + (ARM_EDGE - 1) * period;
+    endfunction
+
+    // Word that the initialization writes into a descriptor
+    function bit [31:0] init_descriptor(int descriptor);
+      return {5'd0, 8'(descriptor + 1), 19'd0};
+    endfunction
+
+    // Edge at which the initialization writes a descriptor, given the first core edge after the last
+    // address bit of every descriptor read on its side since the reset
+    function int init_write_edge(int descriptor, int read_edges[$]);
+      int edge_index = INIT_FIRST_EDGE - 1;
+      for (int n = 0; n <= descriptor; n++) begin
+        edge_index++;
+        foreach (read_edges[i])
+          if (edge_index >= read_edges[i] + INIT_STOP_EDGE - 1 && edge_index < read_edges[i] + INIT_RESUME_EDGE - 1)
+            edge_index = read_edges[i] + INIT_RESUME_EDGE - 1;
+      end
+      return edge_index;
+    endfunction
+
+    // Whether a descriptor read takes the initialized word, or the one held from before the reset
+    function bit init_seen(int descriptor, int read_edges[$], int read);
+      return init_write_edge(descriptor, read_edges) < read_edges[read] + INIT_READ_EDGE - 1;
     endfunction
 
     function void note(string text);

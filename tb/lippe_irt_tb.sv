@@ -1411,14 +1411,118 @@ module lippe_irt_tb;
       model.fail($sformatf("%s: tx_en is not low during reset", when));
   endtask
 
+  // Read a word, cut after a number of bits if given, and note the SCK rise of the last address bit
+  task automatic timed_read(logic [15:0] address, int stop, output logic [31:0] data, output realtime address_rise);
+    logic [31:0] word;
+    realtime rise;
+    fork
+      begin
+        spi.stop_after = stop;
+        spi.read(address, word);
+        spi.stop_after = 0;
+      end
+      begin
+        repeat (24) @(posedge spi_sck);
+        rise = $realtime;
+      end
+    join
+    data = word;
+    address_rise = rise;
+  endtask
+
+  // Number of the first core edge after a time, counted like the arming from the first edge with rst_n high
+  function automatic int edge_after(realtime first_edge, realtime when);
+    return int'($floor((when - first_edge) / period_ns)) + 2;
+  endfunction
+
+  // Start a read whose last address bit rises 7 ns before a given core edge
+  task automatic timed_read_at(realtime first_edge, int read_edge, logic [15:0] address, int stop,
+                               output logic [31:0] data, output int seen_edge);
+    realtime rise;
+    realtime cs_fall = first_edge + (read_edge - 2) * period_ns + 3.0 - spi.setup - 47 * spi.half_period;
+    if (cs_fall < $realtime)
+      model.fail($sformatf("free list: a read cannot end its address before edge %0d", read_edge));
+    wait_until(cs_fall);
+    timed_read(address, stop, data, rise);
+    seen_edge = edge_after(first_edge, rise);
+    if (seen_edge != read_edge)
+      model.fail($sformatf("free list: a read ended its address before edge %0d, planned %0d", seen_edge, read_edge));
+  endtask
+
+  // Interrupt the west free-list initialization with two descriptor reads and check the second one's word
+  task automatic free_list_shot(int second_edge, int descriptor, bit counters);
+    logic [31:0] old_word;
+    logic [31:0] data;
+    logic [31:0] expected;
+    realtime first_edge;
+    int first_seen;
+    int second_seen;
+    int read_edges[$];
+    bit initialized;
+    string seen;
+
+    // Use every west descriptor once by flooding frames that no port can ever send
+    reg_write(A_CYCLE_LEN, 10000);
+    reg_write(A_RED_LEN, 5000);
+    reg_write(A_CYCLE_BASE_LO, 10000);
+    reg_write(A_CYCLE_BASE_HI, 0);
+    enable_switch(4'b0000);
+    wait_cycle_start();
+    for (int i = 0; i < 44; i++)
+      for (int p = 0; p < 4; p++)
+        send(make_job(p, 48'hFFFF_FFFF_FFFF, -1, 64));
+    wait_delivered(400000.0);
+    #(2000.0);
+    model.finish_step("free list");
+    if (counters)
+      check_counters("free list");
+    reg_read(A_DESC_WEST + 16'(descriptor), old_word);
+    if ($isunknown(old_word) || old_word === model.init_descriptor(descriptor)) begin
+      model.fail($sformatf("free list: descriptor %0d reads 0x%08x after the traffic, not a word of its own", descriptor, old_word));
+      return;
+    end
+
+    // Release rst_n 1 ns after a core edge
+    rst_n = 1'b0;
+    model.on_reset($realtime);
+    #(100.0);
+    @(posedge clk);
+    #(1.0);
+    rst_n = 1'b1;
+    first_edge = $realtime - 1.0 + period_ns;
+
+    // End the first read after its address, with spi_cs_n falling 3 ns after the fourth edge.
+    // A whole read would leave the second one no time before the initialization ends.
+    timed_read_at(first_edge, 125, A_DESC_WEST, 24, data, first_seen);
+    timed_read_at(first_edge, second_edge, A_DESC_WEST + 16'(descriptor), 0, data, second_seen);
+    read_edges = '{first_seen, second_seen};
+
+    // Expect the initialized word once the initialization has written it, else the word from before the reset
+    initialized = model.init_seen(descriptor, read_edges, 1);
+    expected = initialized ? model.init_descriptor(descriptor) : old_word;
+    if (data !== expected)
+      model.fail($sformatf("free list: descriptor %0d read with its address ending before edge %0d gives 0x%08x, expected the %s word 0x%08x",
+                           descriptor, read_edges[1], data, initialized ? "initialized" : "old", expected));
+    if (data === old_word)
+      seen = "old";
+    else if (data === model.init_descriptor(descriptor))
+      seen = "initialized";
+    else
+      seen = "wrong";
+    $display("  reads before edges %0d and %0d: descriptor %0d, written at edge %0d, reads 0x%08x, the %s word",
+             read_edges[0], read_edges[1], descriptor, model.init_write_edge(descriptor, read_edges), data, seen);
+    expect_reg(A_DESC_WEST + 16'(descriptor), 32'hFFFF_FFFF, model.init_descriptor(descriptor), "free list after the initialization");
+  endtask
+
   // Resets alone and together, and accesses right after them
   task automatic test_reset();
     logic [31:0] data;
     logic [31:0] previous;
     logic [31:0] value;
+    int second_read_edges[4] = '{258, 259, 260, 262};
     rx_job job;
     step("reset", "resets from a random start, in mid-traffic, at minimum length, alone and together");
-    watchdog_us = 2500.0;
+    watchdog_us = 4000.0;
 
     // Start from whatever state the chip powers up in
     step("random start", "random frames and SPI bits before the first reset of minimum length");
@@ -1586,6 +1690,11 @@ module lippe_irt_tb;
       expect_reg(frame_word_address(3, 500), 32'hFFFF_FFFF, previous, $sformatf("word after the next write, reset at cycle %0d", k));
       expect_reg(frame_word_address(3, 501), 32'hFFFF_FFFF, 32'h6000_0000 + k, "write after a reset during the crossing");
     end
+
+    // Move a descriptor read across the end of the interrupted free-list initialization
+    step("free list", "a descriptor read interrupts the west free-list initialization, a second one reads descriptor 254 around its write");
+    foreach (second_read_edges[i])
+      free_list_shot(second_read_edges[i], 254, i == 0);
 
     // Traffic once more after all of it
     step("after resets", "traffic and counters after the reset sequence");
