@@ -166,3 +166,21 @@ with the checks bench, size, placement, routing, power, slack and rtl). Hold at 
      - 0 router violations
      - 59,389 synthesized
      - `gr-02 <gr-02.rst>`_
+   * - so-03
+     - whole sign-off from a clean checkout, rail stacks of gr-02
+     - +0.310 (slow, recovery); shift +0.890
+     - 0
+     - +0.063 (shift, fast)
+     - 0 at global route
+     - DRC 3 of 3, LVS 25 of 25
+     - 59,389 synthesized; die 8.96 mm2
+     - `so-03 <so-03.rst>`_
+   * - so-04
+     - release sign-off from a clean checkout (make signoff), SIGNOFF OPEN on the tool row alone
+     - +0.310 (slow, recovery); shift +0.890
+     - 0
+     - +0.063 (shift, fast)
+     - 0 at global route
+     - DRC 3 of 3, LVS 25 of 25
+     - 59,389 synthesized; die 8.96 mm2
+     - `so-03 <so-03.rst>`_
