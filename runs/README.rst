@@ -7,8 +7,9 @@ with 5% derates and 0.3 ns setup uncertainty, and routed timing from the
 back end's extracted report; none of them is a sign-off figure unless the row
 says so. ``runs/signoff.csv`` holds the main figures that the sign-off
 command's record check compares with; it is written by
-``signoff run signoff/lippe_irt.toml --record`` (run rec-01, on so-01's views,
-with the checks bench, size, placement, routing, power, slack and rtl). Hold at placement is before the clock tree and before hold repair.
+``signoff run signoff/lippe_irt.toml --record``, last on so-04's views in its
+checkout, with the checks bench, size, placement, routing, power, slack and
+rtl. Hold at placement is before the clock tree and before hold repair.
 
 .. list-table::
    :header-rows: 1
