@@ -12,49 +12,47 @@ host configures the chip over SPI.
 ![Layout of the final database: pad ring, eight SRAMs, standard cells, fill](doc/layout.png)
 
 The picture is drawn by `flow/picture.tcl` from the routed database of the
-release run so-02: pad ring, the eight SRAMs, the standard cells in grey, and the
+release run so-04: pad ring, the eight SRAMs, the standard cells in grey, and the
 centre-channel keep-outs beside the schedule and descriptor SRAMs in black.
 
-**State.** The whole sign-off of run so-02, `make signoff` from a clean
-checkout at commit 7592ea0 (the design; later commits change documents,
-`signoff/pending`, `runs/signoff.csv` and the equivalence hook only), passed 28 checks and failed DRC on the global Activ and GatPoly densities
-(34.9% and 14.6% against 35% and 15%). The fill was made denser (commit
-ec86ad1, 35.2% and 15.9%), and run so-02b judges the refilled GDS by DRC alone:
-DRC passes, 3 of 3 items. One item stays open in `signoff/pending`, a limit of the
-sign-off command itself (reason `tool:`): the layer check counts the 56
-signal ports' bond pads on TopMetal2 as signal shapes above Metal5. The
-floorplan check's layer test on the routed DEF (`make check-signal-layers`)
-stands in and passes: every routed signal wire lies on Metal1 to Metal5. The
-verdict of the command is therefore not SIGNOFF PASS; see `runs/so-02.rst`.
+**State.** The whole sign-off of run so-04, `make signoff` from a clean
+checkout at commit 932e897, printed SIGNOFF OPEN: 29 checks passed, none
+failed, and one item is open. That item is a limit of the sign-off command
+itself, listed in `signoff/pending` with a reason that starts with `tool:`.
+The layer check counts the 56 signal ports' bond pads on TopMetal2 as signal
+shapes above Metal5. The floorplan check's layer test on the routed DEF
+(`make check-signal-layers`) stands in and passes: every routed signal wire
+lies on Metal1 to Metal5. Every own check passed, and each failed on its bad
+input. The verdict is therefore not SIGNOFF PASS; see `runs/so-03.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000 | testbench `+test=workload`, so-02 | met |
-| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through`, so-02 | met |
-| Planned size | about 32,000 cells; QUEUES 2 to 8 | 59,389 cells at QUEUES 2 | so-02 | over the estimate; QUEUES at its smallest |
-| Die area, outline fixed at RTL freeze | at most 8,962,600 um2 | 8,962,599 um2 (2,993.76 um square) | so-02 | met |
-| Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.380 / +0.497 / +0.510 ns; shift +0.814 / +3.852 / +5.458 ns | so-02 | met |
-| Hold with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.254 / +0.164 / +0.082 ns; shift +0.247 / +0.119 / +0.042 ns | so-02 | met |
-| RMII receive and transmit against the forwarded references | closed at both corners | receive setup +2.72 ns (slow, worst +4.57 fast), hold +2.88 ns (fast); transmit setup +0.55 / +0.51 ns, hold +0.59 / +1.42 ns (slow / fast) | so-02 | met |
-| Core clock insertion delay | at most 3.5 ns from the pad | 2.566 ns to the latest register | so-02 views, own check | met |
-| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.38%, VSS 0.31% at 94.5 mW | so-02 | met |
-| Supply current density | under 70% of the DC EM limit at 125 C | 33.8% at worst (Metal1, VSS) | so-02 currents, own check | met |
-| Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28; the reference pads on sg13g2_IOPadOut30mA stay within their tables | so-02 | met |
-| Antennas | clean | 0 nets | so-02 | met |
-| DRC and LVS with seal ring and fill, no waiver | clean | so-02: LVS 25 of 25, DRC 2 density rules failed; so-02b on the refilled GDS: DRC 3 of 3, no marker counted (1,014 Pad.fR markers inside the pad cells noted by the command) | so-02, so-02b | met |
-| Global route overflow | none before detailed routing | 1 track on 1 edge over the adjusted capacity, none over the real tracks (198 tracks before gr-01) | so-02 layout | not met: one track left |
-| Decap | at least 60% of free core row area | 63.7% | so-02 views, own check | met |
-| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.86%, farthest 178 um | so-02 views, own check | met |
-| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,004/4,004/4,004/4,003) | so-02 views, own check | met |
-| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-02 views, own check | met |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-02, own check | open (tool) |
+| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000 | testbench `+test=workload`, so-04 | met |
+| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through`, so-04 | met |
+| Planned size | about 32,000 cells; QUEUES 2 to 8 | 59,389 cells at QUEUES 2 | so-04 | over the estimate; QUEUES at its smallest |
+| Die area, outline fixed at RTL freeze | at most 8,962,600 um2 | 8,962,599 um2 (2,993.76 um square) | so-04 | met |
+| Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.310 / +0.514 / +0.521 ns; shift +0.890 / +3.907 / +5.476 ns | so-04 | met |
+| Hold with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.262 / +0.166 / +0.086 ns; shift +0.262 / +0.144 / +0.063 ns | so-04 | met |
+| RMII receive and transmit against the forwarded references | closed at both corners | receive setup +2.70 ns (slow, worst +4.56 fast), hold +2.88 ns (fast); transmit setup +0.57 / +0.52 ns, hold +0.61 / +1.45 ns (slow / fast) | so-04 | met |
+| Core clock insertion delay | at most 3.5 ns from the pad | 2.566 ns to the latest register | so-04 views, own check | met |
+| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.45%, VSS 0.37% at 94.5 mW | so-04 | met |
+| Supply current density | under 70% of the DC EM limit at 125 C | 22.5% at worst (Metal1, VDD) | so-04 currents, own check | met |
+| Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28; the reference pads on sg13g2_IOPadOut30mA stay within their tables | so-04 | met |
+| Antennas | clean | 0 nets | so-04 | met |
+| DRC and LVS with seal ring and fill, no waiver | clean | LVS 25 of 25; DRC 3 of 3, no marker counted (1,014 Pad.fR markers inside the pad cells noted by the command) | so-04 | met |
+| Global route overflow | none before detailed routing | 0 in both global routes of the global-route stage and in the reference stage (198 tracks before gr-01, 1 before gr-02) | so-04 layout | met |
+| Decap | at least 60% of free core row area | 63.7% | so-04 views, own check | met |
+| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.86%, farthest 178 um | so-04 views, own check | met |
+| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,004/4,004/4,004/4,003) | so-04 views, own check | met |
+| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-04 views, own check | met |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-04, own check | open (tool) |
 
 The chip is flat, so the timing of the whole sign-off is its flat timing;
 there is no separate hierarchy to time across. Core 2,268.00 um square.
 `doc/signoff.rst` gives every target with its check, figure and state, and
-`doc/pad_list.rst` the pad list, both generated from so-02.
+`doc/pad_list.rst` the pad list, both generated from so-04.
 
 ## Status
 
@@ -65,14 +63,15 @@ there is no separate hierarchy to time across. Core 2,268.00 um square.
   from the core side of each reference (commit fcec3dd). The change was
   reviewed before it was built (design review, R28 to R35).
 - **Testbench.** Nine runs pass on the RTL and on the synthesized and final
-  netlists (gate-level simulation 18 of 18 in so-02). Coverage passes, and the
-  mutant check catches 28 of 30 and 17 of 20 in control logic (bars 26 and
-  14); `tb/README.rst` gives the survivors, four of them equivalent with the
-  argument, and one weakness without a test.
+  netlists (gate-level simulation 18 of 18 in so-04). Coverage passes, and the
+  mutant check catches 28 of 30 and 18 of 20 in control logic (bars 26 and
+  14); `tb/README.rst` gives the four survivors, each equivalent with the
+  argument. In four-state simulation the reset run exits 1 in its
+  random-start step (see `tb/README.rst`); the sign-off runs the bench in
+  Verilator.
 - **Record.** `runs/signoff.csv` was written by the sign-off command's
-  `--record` on the working build's final views, which are byte for byte those
-  of so-02 (same commit, same thread count).
-- **Hand-off.** `make handoff RUN=so-02` builds the views of the release
+  `--record` on so-04's views in its checkout.
+- **Hand-off.** `make handoff RUN=so-04` builds the views of the release
   database into `build/handoff/` with a manifest of checksums; nothing there
   is committed.
 - **Weaknesses.** The transmit window has about 0.5 ns of margin on each side
