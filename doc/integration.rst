@@ -296,9 +296,9 @@ Known limits of behaviour
 - A receive lane stores no express frame while it holds a preemptable frame
   between fragments, and such a frame leaves ``RX_STAMP`` unchanged
   (Lippe-IRT interface, section "Register map").
-- A counter that the hardware counts in the same cycle as your clear ends at
-  0, so that count is lost (Lippe-IRT interface, section "Where requests
-  meet").
+- Release 1.0 only: a counter that the hardware counts in the same cycle as
+  your clear ends at 0, so that count is lost. From release 1.1 it ends at 1
+  and no event is lost (Lippe-IRT interface, section "Where requests meet").
 - A host write to a schedule entry that the schedule engine reads in the same
   cycle waits up to 2 cycles, and the engine reads the old entry.
 - Change ``HOST_CELLS`` only while ``switch_en`` is 0.

@@ -89,8 +89,11 @@ Register map
 Registers are 32 bits wide and addressed by word over SPI. Reserved bits
 read 0 and ignore writes. Addresses not listed read 0 and ignore writes.
 Counters are 16 bits, stop at 0xFFFF, and clear when written (any value).
-When the hardware counts in the same cycle as a host write clears, the
-counter ends at 0: the count is lost.
+A clear alone leaves 0. When the hardware counts in the same core cycle as a
+host write clears, the counter ends at 1, so the event of that cycle is kept,
+as ``IRQ_STATUS`` keeps an event that meets its clear. A count at 0xFFFF still
+stops there. This holds from release 1.1; in release 1.0 such a counter ended
+at 0 and the event was lost.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +275,8 @@ Where requests meet
        to 6 cycles after the enqueue completes
    * - counter
      - host clear and hardware count in one cycle
-     - the counter ends at 0
+     - the counter ends at 1: the event of that cycle is kept (release 1.1
+       on; release 1.0 ended at 0)
    * - ``IRQ_STATUS``
      - host clear and a new event on the same bit in one cycle
      - the bit stays set
