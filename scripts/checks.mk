@@ -84,6 +84,49 @@ check-spares:
 check-signal-layers:
 	$(PYTHON) scripts/check_floorplan.py --routed --def $(CHECK_DEF) --settings flow/settings.tcl
 
+# Testbench runs on the RTL in four states
+# A run's plusargs are joined by commas here, and the log is named after them.
+BENCH_BUILD ?= $(CHECKS_BUILD)/bench_4state
+BENCH_TIMEOUT ?= 600
+KIT_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+read-design = $(shell $(PYTHON) -c 'import json; design = json.load(open("design.json")); print($(1))')
+BENCH_TOP ?= $(call read-design,design["bench"]["top"])
+BENCH_FILES ?= $(call read-design," ".join(design["bench"]["files"]))
+BENCH_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(",".join(run.split()) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD ?= $(call read-design,design["clocks"][0]["period_ns"])
+BENCH_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(call read-design," ".join(design["macros"])),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v)
+
+.PHONY: bench-4state
+
+bench-4state:
+	@mkdir -p $(BENCH_BUILD)
+	@if [ -z "$(BENCH_RUNS)" ] || [ -z "$(BENCH_TOP)" ] || [ -z "$(BENCH_PERIOD)" ]; then \
+	  echo "bench-4state: no runs, top or period in design.json"; exit 1; fi
+	@for file in $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES); do \
+	  [ -f $$file ] || { echo "bench-4state: missing $$file"; exit 1; }; done
+	@{ for model in $(BENCH_MODELS); do echo "-v $$model"; done; \
+	  for source in $(RTL_FILES) $(BENCH_FILES); do echo $$source; done; } > $(BENCH_BUILD)/bench.f
+	@echo "bench-4state: $(BENCH_TOP) on the RTL, registers and memories from X"; \
+	failed=""; total=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d +); log=$(BENCH_BUILD)/$$name.log; begin=$$(date +%s.%N); \
+	  SIM_TIMEOUT=$(BENCH_TIMEOUT) sh $(SIM_HOOK) $(BENCH_BUILD)/bench.f $(BENCH_TOP) $$log \
+	    $$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD) > /dev/null; status=$$?; \
+	  seconds=$$(echo "$$begin $$(date +%s.%N)" | awk '{ printf "%.1f", $$2 - $$1 }'); \
+	  total=$$(echo "$$total $$seconds" | awk '{ printf "%.1f", $$1 + $$2 }'); \
+	  verdict=$$(grep '^BENCH' $$log 2> /dev/null | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	    printf 'PASS  %-16s %7s s\n' $$name $$seconds; \
+	  else \
+	    printf 'FAIL  %-16s %7s s  exit %s, last verdict "%s", log %s\n' $$name $$seconds $$status "$$verdict" $$log; \
+	    failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-4state: failed:$$failed ($$total s)"; exit 1; fi; \
+	echo "bench-4state: passed $(words $(BENCH_RUNS)) of $(words $(BENCH_RUNS)) runs in $$total s"
+
 # Run a check on a bad input, and pass only if it fails with the expected line
 # $(1) is the check, $(2) its command and $(3) a text that its failure must print.
 define expect-failure
@@ -105,6 +148,10 @@ checks-fail:
 	@$(call expect-failure,reset_x,$(PYTHON) scripts/reset_x.py \
 	  --rtl $(filter-out rtl/test_control.v,$(CHECK_RTL)) $(CHECKS_BUILD)/bad/test_control.v --netlist $(CHECK_NETLIST) \
 	  --build $(CHECKS_BUILD)/bad/reset_x --sim-hook $(SIM_HOOK),unknown output from cycle)
+	@sed '/\$$assertoff/d' tb/lippe_irt_tb.sv > $(CHECKS_BUILD)/bad/lippe_irt_tb.sv
+	@$(call expect-failure,bench_4state,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-4state \
+	  BENCH_RUNS=+test=reset BENCH_BUILD=$(CHECKS_BUILD)/bad/bench_4state \
+	  BENCH_FILES="$(filter-out tb/lippe_irt_tb.sv,$(BENCH_FILES)) $(CHECKS_BUILD)/bad/lippe_irt_tb.sv",failed: test=reset)
 	@$(call expect-failure,insertion_delay,$(PYTHON) scripts/insertion_delay.py --report tests/cases/insertion_delay_bad.txt,\
 	  ns from the clk pad)
 	@$(call expect-failure,port_skew,$(PYTHON) scripts/port_skew.py --report tests/cases/port_skew_bad.txt,no registers found for port3)

@@ -1525,8 +1525,11 @@ module lippe_irt_tb;
     watchdog_us = 4000.0;
 
     // Start from whatever state the chip powers up in
+    // Hold the chip's assertions off until the first reset has ended. Without a reset the synchronizers release
+    // the functional reset within three edges, while the registers behind it keep their power-up values (X in four states).
     step("random start", "random frames and SPI bits before the first reset of minimum length");
     rst_n = 1'b1;
+    $assertoff(0, dut);
     random_start();
     rst_n = 1'b0;
     model.on_reset($realtime);
@@ -1534,6 +1537,7 @@ module lippe_irt_tb;
     check_idle_pins("first reset");
     #(70.0);
     rst_n = 1'b1;
+    $asserton(0, dut);
     #(100.0);
     model.enabled = 1;
     expect_reg(A_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after the first reset");
