@@ -78,7 +78,7 @@ check-decap-share:
 	$(PYTHON) scripts/decap_share.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
 
 check-spares:
-	$(PYTHON) scripts/spares.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
+	$(PYTHON) scripts/spares.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) $(CHECK_SPARES_ARGS)
 
 # Signal wires on Metal1 to Metal5, which the sign-off command cannot tell from the ports' bond pads
 check-signal-layers:

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--share", type=float, nargs=2, default=[0.75, 1.5],
                         help="least and most spare cells per 100 logic instances")
     parser.add_argument("--reach", type=float, default=200.0, help="greatest distance from an instance to a group, um")
+    parser.add_argument("--used", help="file of the spare cells that an ECO has wired, one a line")
     args = parser.parse_args()
     failures = []
 
@@ -41,6 +42,16 @@ def main():
         print(f"FAIL spares: cannot read {args.def_file}: {error}")
         return 1
     components = design["components"]
+    wired = set()
+    if args.used:
+        if not os.path.exists(args.used):
+            print(f"FAIL spares: {args.used} is missing")
+            return 1
+        wired = {line.strip() for line in open(args.used) if line.strip()}
+        missing = sorted(name for name in wired if name not in components)
+        if missing or not wired:
+            print(f"FAIL spares: {args.used} names no spare or cells that the design lacks: {missing[:4]}")
+            return 1
     unknown = sorted({master for master, _ in components.values() if master not in macros})
     if unknown:
         print(f"FAIL spares: no LEF for {unknown[:5]}")
@@ -96,40 +107,68 @@ def main():
             source = driver.get(net)
             if pin == "CLK" and source is not None:
                 clocked += 1
+            elif name in wired:
+                continue
             elif source is None or not TIES.fullmatch(components[source][0]):
                 loose.append(f"{name}/{pin}")
     check(not loose, f"every spare input tied ({len(loose)} loose{': ' + ', '.join(loose[:4]) if loose else ''}); "
           f"{clocked} spare flops on a clock")
-    if used:
+    if args.used:
+        unlisted = sorted(set(used) - wired)
+        idle = sorted(wired - set(used))
+        check(not unlisted and not idle, f"the {len(wired)} spare cells that the ECO wired drive nets, and no other does "
+              f"({len(unlisted)} unlisted, {len(idle)} idle)")
+    elif used:
         print(f"note  {len(used)} spare cells drive a net, so an ECO has used them: {', '.join(used[:4])}")
+    free = [name for name in spares if name not in wired]
+    kinds = {}
+    for name in free:
+        kinds[components[name][0]] = kinds.get(components[name][0], 0) + 1
+    print(f"note  {len(free)} spare cells free: " + ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())))
 
     # Find each logic instance's distance to the nearest group centre
+    def farthest_from(points):
+        bin_size = 100.0
+        bins = {}
+        for x, y in points:
+            bins.setdefault((int(x // bin_size), int(y // bin_size)), []).append((x, y))
+        farthest, farthest_name = 0.0, ""
+        for name in logic:
+            edges = layout_data.box(design, macros, name)
+            x, y = (edges[0] + edges[2]) / 2, (edges[1] + edges[3]) / 2
+            column, row = int(x // bin_size), int(y // bin_size)
+            nearest = math.inf
+            for ring in range(0, 40):
+                near = [bins.get((column + i, row + j), []) for i in range(-ring, ring + 1) for j in range(-ring, ring + 1)
+                        if max(abs(i), abs(j)) == ring]
+                for centre_x, centre_y in (point for points in near for point in points):
+                    nearest = min(nearest, math.hypot(x - centre_x, y - centre_y))
+                if nearest <= ring * bin_size:
+                    break
+            if nearest > farthest:
+                farthest, farthest_name = nearest, name
+        return farthest, farthest_name
+
     centres = []
     for members in groups.values():
+        if not any(name in free for name in members):
+            continue
         boxes = [layout_data.box(design, macros, name) for name in members]
         centres.append((sum((edges[0] + edges[2]) / 2 for edges in boxes) / len(boxes),
                         sum((edges[1] + edges[3]) / 2 for edges in boxes) / len(boxes)))
-    bin_size = 100.0
-    bins = {}
-    for x, y in centres:
-        bins.setdefault((int(x // bin_size), int(y // bin_size)), []).append((x, y))
-    farthest, farthest_name = 0.0, ""
-    for name in logic:
-        edges = layout_data.box(design, macros, name)
-        x, y = (edges[0] + edges[2]) / 2, (edges[1] + edges[3]) / 2
-        column, row = int(x // bin_size), int(y // bin_size)
-        nearest = math.inf
-        for ring in range(0, 40):
-            near = [bins.get((column + i, row + j), []) for i in range(-ring, ring + 1) for j in range(-ring, ring + 1)
-                    if max(abs(i), abs(j)) == ring]
-            for centre_x, centre_y in (point for points in near for point in points):
-                nearest = min(nearest, math.hypot(x - centre_x, y - centre_y))
-            if nearest <= ring * bin_size:
-                break
-        if nearest > farthest:
-            farthest, farthest_name = nearest, name
+    farthest, farthest_name = farthest_from(centres)
+
+    # Tell how far the kinds that the ECO used now lie from the farthest instance
+    for master in sorted({components[name][0] for name in wired}):
+        points = []
+        for name in free:
+            if components[name][0] == master:
+                edges = layout_data.box(design, macros, name)
+                points.append(((edges[0] + edges[2]) / 2, (edges[1] + edges[3]) / 2))
+        distance, name = farthest_from(points)
+        print(f"note  farthest instance from a free {master}: {name}, {distance:.0f} um")
     check(farthest <= args.reach, f"farthest instance {farthest_name} lies {farthest:.1f} um from a spare group "
-          f"(at most {args.reach:.0f} um)")
+          f"with a free cell (at most {args.reach:.0f} um)")
 
     verdict = "FAIL" if failures else "PASS"
     print(f"{verdict} spares: {len(groups)} groups, {share:.2f}% of instances, {len(loose)} loose inputs, "
