@@ -477,6 +477,275 @@ its reference while the tree is built, and the capture cells are placed beside
 the reference pad, since one branch placed 600 um away had lengthened its
 reference and capture clock by 0.6 ns and 0.8 ns.
 
+Counters that keep an event at a clear
+--------------------------------------
+
+Release 1.1 changes one rule of the 20 event counters (``RX_FRAMES``,
+``TX_FRAMES``, ``RX_ERRORS``, ``DROPS`` and ``SCHED_MISS`` of ports 0 to 3).
+A host write still clears a counter, but when the hardware counts in the same
+core cycle the counter now ends at 1, where release 1.0 ended at 0 and lost
+the event. The change is a metal-only ECO of the routed release 1.0 database
+with spare cells. The changed text of the interface description (sections
+"Register map" and "Where requests meet") and of the integration notes
+(section "Known limits of behaviour" and the test sections) was worked
+through case by case: each counter value at a clear, each cycle offset
+between clear and count, every counter, a read followed by a clear, the test
+modes, the clock gates, the reset and the address decode. The rows below give
+the outcome of every case, the faults among them included.
+
+In the rows, c is the core cycle in which a clear takes effect and N the
+counter's value before it. ``+test=counter_race`` is the testbench run of the
+change's patched copy, which races a host clear against a count on each of the
+20 counters at every cycle offset around the count. The change's sign-off is
+the whole sign-off run of its own configuration
+(``signoff/lippe_irt_eco1.toml``). It proves the change's netlist equal to the
+patched RTL, simulates every run on that netlist, and runs the project's own
+checks (scan shift through every chain, BIST and reset X) on the change's
+views. A case that none of these covers is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R36
+     - Values at a clear. From N = 0, 1, 0xFFFE and 0xFFFF, a clear alone
+       leaves 0 and a clear that meets a count leaves 1, while a count alone
+       leaves 1, 2, 0xFFFF and 0xFFFF. A count in cycle c - 1 takes the
+       counter to N + 1, which the clear then makes 0. A count in cycle c + 1
+       takes the 0 of the clear to 1. Only a count in cycle c ends otherwise
+       than in release 1.0, and only in bit 0. Release 1.0 drives every bit to
+       0 under a clear, so release 1.1 is release 1.0 with "clear and count"
+       ORed into the data input of bit 0.
+     - none
+     - No change. The value at 0xFFFF rests on R39.
+     - ``+test=counter_race`` at offsets c - 1, c and c + 1, on the RTL and on
+       the netlist in the change's sign-off, from the start values of R41.
+       N = 0xFFFE and 0xFFFF are open (R39).
+   * - R37
+     - Every counter can meet a clear. Each of the 20 counts an event that
+       traffic or the schedule can place in any core cycle: the end of a good
+       frame, a frame sent, a bad frame or fragment, a drop, and a window
+       that closes without a frame. A write can take effect in any core cycle.
+       Apart from ``DROPS`` (R38), no counter can count twice in one cycle or
+       in two consecutive cycles. A good frame and its preamble take at least
+       72 bytes on the wire (576 core cycles), every bad frame has its own
+       preamble and gap at 8 core cycles per byte, and a schedule engine holds
+       one entry of a port at a time.
+     - none
+     - No change.
+     - ``+test=counter_race`` on all 20 counters.
+   * - R38
+     - ``DROPS[N]`` has three sources that act on their own: a frame received
+       on port N that finds no cell, a frame for port N whose queue has no
+       free descriptor, and a head frame that port N's gate discards. In an
+       overload with a short green phase two or three of them can fall in one
+       core cycle. The specification says neither what the counter adds then
+       nor what a clear that meets them leaves, and "ends at 1" loses all but
+       one. Which counter takes a pending frame that the receive lane drops
+       after its 21 ms timeout (R22) is not stated either, so it is unknown
+       whether ``RX_ERRORS`` can also take two events in one cycle.
+     - medium
+     - Specification clarification. The frame store already spreads drops
+       that meet on one port over consecutive cycles (a backlog of up to
+       three), so every drop is counted once, and a clear keeps the one of its
+       own cycle while the later ones count on. "Register map" now says that
+       counters count at most one event a cycle and that drops that meet are
+       counted in consecutive cycles. The counter of a timed-out pending frame
+       is left as the specification gives it.
+     - Equivalence of the change's netlist with the patched RTL in the
+       change's sign-off, which leaves the backlog as it was. No run makes
+       drops meet in one cycle, so the backlog's count is open.
+   * - R39
+     - At 0xFFFF the sentence "A count at 0xFFFF still stops there" follows
+       the clear rule and can be read as an exception to it, so a clear that
+       meets a count at 0xFFFF leaves 1 by one reading and 0 by the other. A
+       patch that takes the counter's increment enable (count and below
+       0xFFFF) as the count gives 0.
+     - medium
+     - Specification clarification, made: "Where requests meet" says that a
+       clear that meets a count leaves 1 from any value, 0xFFFF included. The
+       patch takes the raw event (the counter's count input), not the
+       increment enable.
+     - Equivalence in the change's sign-off proves the netlist equal to the
+       patched RTL only. Open on the RTL, because no run reaches 0xFFFE. No
+       counter can be loaded, and 65,535 minimum frames take 0.44 s at line
+       rate.
+       ``SCHED_MISS`` fills fastest, since a port can skip up to 256 entries
+       per isochronous cycle, and a saturation step of
+       ``+test=counter_race`` could use it.
+   * - R40
+     - The race is invisible at the pins without two edge counts. After a
+       clear in cycle c, an event in cycle e leaves 1 for e >= c in release 1.1
+       and for e > c in release 1.0. A write swept across an event therefore
+       shows a step from 1 to 0 in both releases, one core cycle apart. The
+       specification gives neither the core edge at which a write's clear
+       takes effect, counted from the SCK rise of its last data bit, nor the
+       edge at which each counter counts, counted from an event at the pins.
+       A run that finds the step by sweeping, as the schedule race does,
+       passes on release 1.0 as well. The clear must also last exactly one
+       core cycle, because a clear held for two erases the event that its
+       first cycle kept.
+     - high
+     - Specification clarification: "Register map" gives the clear's edge
+       and its length of one cycle, and each counter's count edge is given
+       against its pins. ``+test=counter_race`` holds both as constants and is
+       run once on the unpatched release 1.0 RTL, where it must fail.
+     - Open until the edges are specified. Then ``+test=counter_race`` on the
+       patched copy, and its failing run on the unpatched one.
+   * - R41
+     - From N = 0 a kept event (1) looks like an ignored clear (0 + 1), and
+       from N = 1 like a clear and a count that were both lost. Only from
+       N >= 2 do release 1.1 (1), release 1.0 (0), a lost clear (N + 1) and a
+       lost clear and count (N) end at four different values.
+     - medium
+     - Test: ``+test=counter_race`` races each counter from N >= 2, and again
+       from N = 0 for the clock gate of R45.
+     - ``+test=counter_race`` if it starts so, open otherwise.
+   * - R42
+     - Read followed by a clear. The host has no read-and-clear access, so it
+       reads a counter in one transfer and clears it in the next. Every event
+       counted after the read takes the value and before the clear takes
+       effect is lost, in both releases. With back-to-back transfers at
+       20 MHz that is about 5.3 us (the 40 SCK periods after the read's
+       address, 150 ns between transfers and the 63 periods of the write), or
+       530 core cycles, while minimum frames at line rate come every 672 core
+       cycles. In
+       that traffic about four read-and-clear pairs in five lose one
+       ``RX_FRAMES`` event. No event is counted twice, because the clear keeps
+       only events of its own cycle or later, and the read comes before it.
+       The integration notes' "no event is lost" is therefore wrong, and the
+       change saves one cycle of the 530.
+     - high
+     - Specification clarification, made: the integration notes give the
+       window and its length in place of "no event is lost". No hardware fix
+       fits a metal-only ECO. Counters that clear when read would make a read
+       and clear exact with the release 1.1 rule, but they change the register
+       map for release 1.0 software.
+     - Not covered. No run counts an event between a read and a clear.
+   * - R43
+     - A host read and a count in one cycle meet on one address, but "Where
+       requests meet" gives no outcome for them. Either order counts the event
+       once, but the bench and the read-and-clear window of R42 need to know
+       which.
+     - low
+     - Specification clarification, made: "Where requests meet" has a row for
+       a read that meets a count (the read returns the value before it), and
+       "Register map" says that a read and a clear that reach the core
+       together act in the same cycle.
+     - ``+test=counter_race``, which compares a read and a clear at the same
+       request timing.
+   * - R44
+     - ``IRQ_STATUS`` bits 3 and 4 are set by the events that ``SCHED_MISS``
+       and ``DROPS`` count. Clearing a bit and clearing a counter act on
+       different registers, and in release 1.1 both keep the event of their own
+       clear's cycle. A drop between a handler's read and clear of
+       ``DROPS[2]`` sets bit 4 again but is erased from the counter, so the
+       next interrupt finds every ``DROPS`` at 0.
+     - low
+     - No change beyond R42.
+     - Not covered. It follows from R42.
+   * - R45
+     - Clock gate. A gate in front of a counter must be open in every cycle in
+       which the next value differs. In release 1.0 that was a clear of a
+       non-zero value or a count below 0xFFFF, so an enable of (clear and
+       N > 0) or (count and no clear and N < 0xFFFF) was correct. With N = 0,
+       a clear and a count in one cycle, that gate stays closed and the
+       counter stays at 0.
+     - medium
+     - The counters' clock gates are inserted by synthesis, with an enable of
+       clear or (count and N < 0xFFFF) in the release netlist, so no gate
+       needs a change.
+     - Equivalence of the change's netlist with the patched RTL (equiv and
+       rtl in the change's sign-off). ``+test=counter_race`` from N = 0 on the
+       RTL and on the netlist. N = 0xFFFF is open (R39).
+   * - R46
+     - Scan. The change adds logic only in front of the functional data input
+       of bit 0 of each counter. The scan data input, the scan enable path,
+       the chain order and the register count stay as they are, and the change
+       needs no register, so shift is unchanged. Capture with ``scan_en`` at 0
+       now loads the count into bit 0 wherever the shifted state has a clear
+       and a count, where release 1.0 loaded 0. Capture responses made from
+       the release 1.0 netlist differ there.
+     - low
+     - No design change. The integration notes now say that capture patterns
+       are made from the netlist of the release under test. The new paths are
+       timed as capture paths in ``shift`` (R10).
+     - Scan shift through every chain and timing in ``shift`` in the change's
+       sign-off. Capture is not simulated by any run.
+   * - R47
+     - BIST. The functional logic, the counters and their clears included, is
+       held in reset for the whole memory test. The reset acts on the counter
+       registers directly, not through the changed data input.
+     - none
+     - No change.
+     - BIST simulation in the change's sign-off, and ``+test=bist`` on its
+       netlist.
+   * - R48
+     - Reset. The chip reset clears every counter asynchronously, ahead of the
+       changed input. After it ends, no port takes a frame and the SPI takes
+       no transfer before the sixth edge, and a write then needs 64 SCK
+       periods, so no clear meets a count for more than 320 core cycles. A
+       write cut by ``rst_n`` clears nothing (R20).
+     - none
+     - No change.
+     - ``+test=reset`` on the change's netlist and the reset X check of its
+       views. The X check looks at control outputs, so a counter read in four
+       states after reset is not covered.
+   * - R49
+     - Write data and addresses. A write of any data (0, 1 or 0xFFFFFFFF) to
+       0x0020 to 0x0033 clears that counter alone, and data 1 loads nothing.
+       A read, a transfer cut short and another command byte clear nothing.
+       Writes to ``HOST_CELLS`` (0x001E), to 0x001F and to ``RX_STAMP``
+       (0x0034 to 0x0037) clear no counter, and a count on one counter in the
+       cycle of another's clear takes it to N + 1. The patch must use each
+       counter's own clear, because a write strobe shared by the counter block
+       would set bit 0 of every counter that counts in that cycle.
+     - low
+     - Test: ``+test=counter_race`` reads all 20 counters after every race,
+       and writes 0x001F and 0x0034 to 0x0037 during a count.
+     - Equivalence in the change's sign-off for the netlist. On the RTL open
+       unless ``+test=counter_race`` reads every counter after each race.
+       Writes to the neighbouring addresses are open.
+   * - R50
+     - Text. The clear rule stands both in the register paragraph and in
+       "Where requests meet", and the release history three times. The
+       integration notes say "the same cycle" and the interface "the same
+       core cycle", which a host at the SPI pins cannot aim at (R40). The
+       integration item stays under "Known limits of behaviour", although the
+       limit of release 1.1 is that of R42. The specification's section
+       "Frame banks and slot round" names the counter ``DROP``, the register
+       map ``DROPS``.
+     - low
+     - Specification clarification, made: the outcome of a clear that meets a
+       count stands in "Where requests meet" alone, the register paragraph
+       points to it, the release difference is stated there and in the
+       integration notes, and the specification names ``DROPS``.
+     - No run. Text only.
+   * - R51
+     - ``ID`` reads 0x4C495254 in both releases and no register gives the
+       release, so software cannot tell which clear rule holds.
+     - low
+     - No change. The releases differ by one core cycle of the 530 of R42,
+       so software need not know. The integration notes say so.
+     - No run.
+   * - R52
+     - Spare cells. The change needs one OR of "clear and count" per counter,
+       20 in all, as a mux2 or as an a21oi with an inv. Every spare group has
+       one mux2, one a21oi and one inv, so the change takes cells from at
+       least 10 of the 100 groups, on the 223.8 um grid around the counters.
+       It needs more cells if synthesis left no net for a counter's clear or
+       count.
+     - none
+     - No change, provided each counter's clear and count exist as nets in
+       the routed netlist.
+     - The change's sign-off: equivalence, timing in every mode at both
+       corners, DRC and LVS.
+
 Protocol models
 ---------------
 

@@ -284,7 +284,9 @@ gates are held open, and the SPI and RMII capture registers are clocked by
 ``clk``. The tester drives inputs 4 ns to 6 ns after the ``clk`` edge at the
 pins and strobes outputs 8 ns before the next edge. The chain lengths change
 with the reference scheme, so take them from the scan chain report of the
-release database.
+release database. Make capture patterns from the netlist of the release you
+test: release 1.1 keeps the chains of release 1.0, but the lowest bit of each
+event counter captures differently where a clear meets a count.
 
 In normal operation tie ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and
 ``bist_en`` low, and leave ``scan_out[3:0]``, ``bist_done`` and ``bist_fail``
@@ -296,9 +298,12 @@ Known limits of behaviour
 - A receive lane stores no express frame while it holds a preemptable frame
   between fragments, and such a frame leaves ``RX_STAMP`` unchanged
   (Lippe-IRT interface, section "Register map").
-- Release 1.0 only: a counter that the hardware counts in the same cycle as
-  your clear ends at 0, so that count is lost. From release 1.1 it ends at 1
-  and no event is lost (Lippe-IRT interface, section "Where requests meet").
+- A read of a counter followed by a clear removes every count made between
+  the read and the clear. With back-to-back transfers at 20 MHz that window is
+  about 5.3 us (530 core cycles), longer at a slower SCK. Release 1.1 keeps the
+  count of the clear's own cycle, which release 1.0 lost; no register tells
+  the two releases apart, and software need not, since they differ by that one
+  cycle (Lippe-IRT interface, section "Where requests meet").
 - A host write to a schedule entry that the schedule engine reads in the same
   cycle waits up to 2 cycles, and the engine reads the old entry.
 - Change ``HOST_CELLS`` only while ``switch_en`` is 0.

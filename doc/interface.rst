@@ -88,12 +88,14 @@ Register map
 
 Registers are 32 bits wide and addressed by word over SPI. Reserved bits
 read 0 and ignore writes. Addresses not listed read 0 and ignore writes.
-Counters are 16 bits, stop at 0xFFFF, and clear when written (any value).
-A clear alone leaves 0. When the hardware counts in the same core cycle as a
-host write clears, the counter ends at 1, so the event of that cycle is kept,
-as ``IRQ_STATUS`` keeps an event that meets its clear. A count at 0xFFFF still
-stops there. This holds from release 1.1; in release 1.0 such a counter ended
-at 0 and the event was lost.
+Counters are 16 bits, count at most one event a cycle, stop at 0xFFFF, and
+clear when written (any value). A clear lasts one core cycle. The core takes a
+read and a write of a register in the same way, one cycle after the request
+reaches it, so a read and a clear that reach the core together act in the same
+cycle. The read returns the count made before that cycle, and the clear
+removes exactly those counts: a count in the clear's own cycle is kept (see
+"Where requests meet"). Drops that meet on one port are counted in
+consecutive cycles, one each.
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +277,12 @@ Where requests meet
        to 6 cycles after the enqueue completes
    * - counter
      - host clear and hardware count in one cycle
-     - the counter ends at 1: the event of that cycle is kept (release 1.1
-       on; release 1.0 ended at 0)
+     - the counter ends at 1 from any value, 0xFFFF included, so the count of
+       that cycle is kept (release 1.0 ended at 0)
+   * - counter
+     - host read and hardware count in one cycle
+     - the read returns the value before the count, and the next read
+       includes it
    * - ``IRQ_STATUS``
      - host clear and a new event on the same bit in one cycle
      - the bit stays set

@@ -382,7 +382,7 @@ received completely and with a correct frame check sequence; a bad frame's
 cells are freed at once.
 
 When no cell is free at the start of a frame, or a frame runs out of cells,
-the frame is dropped and counted in that receive port's ``DROP`` counter.
+the frame is dropped and counted in ``DROPS`` of that receive port.
 When an egress queue has no free descriptor, the frame is not queued to that
 port, and the drop is counted on the egress port.
 
