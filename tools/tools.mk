@@ -8,6 +8,8 @@ SYNTH_SCRIPT  = tools/synth.tcl
 # Place and route, pictures
 PNR      = laypnr
 PNR_ARGS = -threads 8 -exit
+# Procedures that open a trial and take it back, for layout scripts that try an edit
+PNR_TRIAL_HOOK = tools/layout_trial.tcl
 VIEWER   = openroad
 PYTHON   = python3
 
