@@ -591,21 +591,26 @@ views. A case that none of these covers is marked open.
        core cycle, because a clear held for two erases the event that its
        first cycle kept.
      - high
-     - Specification clarification: "Register map" gives the clear's edge
-       and its length of one cycle, and each counter's count edge is given
-       against its pins. ``+test=counter_race`` holds both as constants and is
-       run once on the unpatched release 1.0 RTL, where it must fail.
-     - Open until the edges are specified. Then ``+test=counter_race`` on the
-       patched copy, and its failing run on the unpatched one.
+     - Specification clarification, made in another form: "Register map"
+       says that a clear lasts one cycle and that a read and a clear whose
+       requests reach the core together act in the same cycle. The run
+       needs no absolute edge: it finds with reads the request time at which
+       a read first misses each count, and then requires a clear at that
+       request time to leave 1, and one cycle later 0.
+     - ``+test=counter_race`` passes on the patched copy and fails on all 20
+       counters, at offset 0, on the release 1.0 RTL (record of the change).
    * - R41
      - From N = 0 a kept event (1) looks like an ignored clear (0 + 1), and
        from N = 1 like a clear and a count that were both lost. Only from
        N >= 2 do release 1.1 (1), release 1.0 (0), a lost clear (N + 1) and a
        lost clear and count (N) end at four different values.
      - medium
-     - Test: ``+test=counter_race`` races each counter from N >= 2, and again
-       from N = 0 for the clock gate of R45.
-     - ``+test=counter_race`` if it starts so, open otherwise.
+     - Test: a race from N >= 2, and again from N = 0 for the clock gate of
+       R45.
+     - Open in part. ``+test=counter_race`` clears each counter half a cycle
+       away from its count and races the next clear from that low value, so
+       N >= 2 is not raced. Equivalence with the patched RTL covers the
+       netlist.
    * - R42
      - Read followed by a clear. The host has no read-and-clear access, so it
        reads a counter in one transfer and clears it in the next. Every event
@@ -708,9 +713,9 @@ views. A case that none of these covers is marked open.
      - low
      - Test: ``+test=counter_race`` reads all 20 counters after every race,
        and writes 0x001F and 0x0034 to 0x0037 during a count.
-     - Equivalence in the change's sign-off for the netlist. On the RTL open
-       unless ``+test=counter_race`` reads every counter after each race.
-       Writes to the neighbouring addresses are open.
+     - Equivalence in the change's sign-off for the netlist. On the RTL open:
+       ``+test=counter_race`` reads back only the counter it races, and
+       writes to the neighbouring addresses during a count are not made.
    * - R50
      - Text. The clear rule stands both in the register paragraph and in
        "Where requests meet", and the release history three times. The
