@@ -185,3 +185,12 @@ rtl. Hold at placement is before the clock tree and before hold repair.
      - DRC 3 of 3, LVS 25 of 25
      - 59,389 synthesized; die 8.96 mm2
      - `so-03 <so-03.rst>`_
+   * - so-05
+     - release 1.0 rebuilt from its release commit (make signoff), SIGNOFF OPEN on the tool row alone
+     - +0.310 (slow, recovery); shift +0.890
+     - 0
+     - +0.063 (shift, fast)
+     - 0 at global route
+     - DRC 3 of 3, LVS 25 of 25
+     - 59,389 synthesized; same DEF, netlist and figures as so-04
+     - `so-05 <so-05.rst>`_

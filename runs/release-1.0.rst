@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 is the database of the sign-off run so-04 (``make signoff`` from a
 clean checkout at design commit 932e897, 58 minutes), released without any
-change to the design.
+change to the design. The release commit is 076ba4d, tagged ``v1.0``.
 
 Verdict of so-04: **SIGNOFF OPEN lippe_irt: 29 passed; open: routing**. No
 check failed. The one open item is ``lippe_irt:routing:top_layer``, whose row in
@@ -41,3 +41,11 @@ Figures of so-04
   20; insertion delay 2.566 ns; EM 22.5%; decap 63.7%; spares 100 groups,
   farthest 178 um.
 - Final DEF sha256 098c6202…, netlist sha256 c6608330… (equal to so-03's).
+
+Rebuilt at the release commit
+-----------------------------
+
+``make signoff`` in a clean clone of 076ba4d (run so-05, ``runs/so-05.rst``)
+gave the same verdict, the same final DEF and netlist and the same figures.
+``make handoff RUN=so-04`` in that clone wrote a manifest without local
+changes (``runs/handoff-1.0.rst``).

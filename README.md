@@ -29,13 +29,13 @@ input. The verdict is therefore not SIGNOFF PASS; see `runs/so-03.rst`.
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
-| 1.0 | the commit tagged `v1.0` (see `runs/release-1.0.rst`) | so-04, `make signoff` from a clean checkout at design commit 932e897 | SIGNOFF OPEN: 29 passed, none failed | `routing:top_layer`, a `tool:` row in `signoff/pending`; its stand-in `make check-signal-layers` passes. Not signed off. |
+| 1.0 | 076ba4d, tagged `v1.0` (see `runs/release-1.0.rst`) | so-04, `make signoff` from a clean checkout at design commit 932e897; rebuilt at 076ba4d as so-05 with the same DEF, netlist and GDS | SIGNOFF OPEN: 29 passed, none failed | `routing:top_layer`, a `tool:` row in `signoff/pending`; its stand-in `make check-signal-layers` passes. Not signed off. |
 
 Between 932e897 and release 1.0 no input of the layout or of the sign-off
 changed: `git diff --stat 932e897 v1.0 -- rtl constraints flow tools signoff
 tb design.json scripts Makefile model` lists only `tb/README.rst`, which no
-stage reads. `runs/release-1.0.rst` gives the comparison, and the hand-off
-record of the release database.
+stage reads. `runs/release-1.0.rst` gives the comparison, and
+`runs/handoff-1.0.rst` the hand-off manifest of the release database.
 
 ## Targets and results
 
