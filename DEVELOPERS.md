@@ -33,3 +33,14 @@ in for it.
 3. `make signoff` from a clean checkout for a release, then
    `signoff run signoff/lippe_irt.toml --record` on the same views to write
    `runs/signoff.csv`, and `make handoff RUN=NAME` for the hand-off views.
+
+## Changes after a release
+
+The RTL, constraints and layout scripts of a release stay as they are. A
+later change to the released block is a patch in `eco/` that make applies to
+a copy (`build/eco1/src`), and a scripted stage on the routed release
+database that rewires spare cells and routes only the touched nets
+(`make eco1`). It has its own sign-off configuration
+(`signoff/lippe_irt_eco1.toml`), whose `[frozen]` table holds the change to
+metal, and `make signoff` signs off the release and then each change.
+`make eco1-handoff RUN=NAME` writes the change's hand-off views.
