@@ -112,3 +112,9 @@ eco1-checks-fail:
 	@head -n -1 $(ECO1_LAYOUT)/reports/eco1_spares.txt > $(CHECKS_BUILD)/bad/eco1_spares.txt
 	@$(call expect-failure,eco1_spares,$(PYTHON) scripts/spares.py --def $(ECO1_LAYOUT)/final.def --lef $(CHECK_LEFS) \
 	  --used $(CHECKS_BUILD)/bad/eco1_spares.txt,1 unlisted)
+
+# Hand-off views of the change's database, as the release's are made
+.PHONY: eco1-handoff
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO1_LAYOUT) HANDOFF_DIR=build/handoff-eco1 \
+	  HANDOFF_WORK=$(ECO1_DIR)/handoff-work RUN=$(RUN)
