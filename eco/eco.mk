@@ -118,3 +118,13 @@ eco1-checks-fail:
 eco1-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO1_LAYOUT) HANDOFF_DIR=build/handoff-eco1 \
 	  HANDOFF_WORK=$(ECO1_DIR)/handoff-work RUN=$(RUN)
+
+# Picture of the counters' region with the change's spares and nets highlighted
+ECO1_PICTURE := $(ECO1_LAYOUT)/reports/eco1_nets.png
+ECO1_PICTURE_AREA := 1800 1050 2700 1950
+
+$(ECO1_PICTURE): $(ECO1_FINAL) eco/picture_eco1.tcl
+	PICTURE_DEF=$(ECO1_LAYOUT)/final.def PICTURE_PNG=$(ECO1_LAYOUT)/reports/eco1_nets_large.png \
+	  PICTURE_NETS=$(ECO1_LAYOUT)/reports/eco1_nets.txt PICTURE_CELLS=$(ECO1_LAYOUT)/reports/eco1_spares.txt \
+	  PICTURE_AREA="$(ECO1_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen $(VIEWER) $(VIEWER_ARGS) eco/picture_eco1.tcl
+	$(IMAGE_CONVERT) $(ECO1_LAYOUT)/reports/eco1_nets_large.png -resize 600x600 $@
