@@ -194,3 +194,21 @@ rtl. Hold at placement is before the clock tree and before hold repair.
      - DRC 3 of 3, LVS 25 of 25
      - 59,389 synthesized; same DEF, netlist and figures as so-04
      - `so-05 <so-05.rst>`_
+   * - eco1-01
+     - change 1 on the routed release database: 31 spares wired, 118 nets rerouted
+     - +0.301 (slow, recovery); least at a changed bit +2.980 (stage, slow)
+     - 0
+     - +0.067 (shift, fast)
+     - 
+     - 0 router violations, 0 antenna nets
+     - 0 cells added or moved; wire +21.3 mm
+     - `eco1-01 <eco1-01.rst>`_
+   * - so-06
+     - release 1.1: release 1.0 and change 1 signed off from a clean checkout (make signoff)
+     - 1.0 +0.310, change 1 +0.301 (slow, recovery)
+     - 0
+     - 1.0 +0.063, change 1 +0.067 (shift, fast)
+     - 0 at global route (release)
+     - DRC 3 of 3, LVS 25 of 25 for both; the change's record check failed (five rows missing)
+     - 59,389 synthesized (release), 59,541 (patched copy)
+     - `so-06 <so-06.rst>`_

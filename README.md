@@ -15,21 +15,36 @@ The picture is drawn by `flow/picture.tcl` from the routed database of the
 release run so-04: pad ring, the eight SRAMs, the standard cells in grey, and the
 centre-channel keep-outs beside the schedule and descriptor SRAMs in black.
 
-**State.** The whole sign-off of run so-04, `make signoff` from a clean
-checkout at commit 932e897, printed SIGNOFF OPEN: 29 checks passed, none
-failed, and one item is open. That item is a limit of the sign-off command
+**State.** Change 1, a metal-only ECO after which a counter keeps a count
+that meets a host clear (`eco/`, `runs/eco1-01.rst`), is built on the routed
+release 1.0 database and is meant to become release 1.1. Run so-06,
+`make signoff` from a clean checkout at commit 2f01c8e, printed SIGNOFF OPEN
+for release 1.0 and SIGNOFF FAIL for the change: every check of the change
+passed (DRC, LVS, equivalence with the patched RTL, frozen with no cell added
+or moved, slack, electrical, gate-level simulation, mutants, the own checks)
+except the record check, because `runs/signoff.csv` lacked five of the
+change's timing counts, and routing's tool row. The rows have since been
+recorded; no whole run has judged them, so release 1.1 is not tagged. The
+table below gives release 1.0's figures, and `runs/so-06.rst` compares them
+with the change's.
+The whole sign-off of release 1.0, run so-04 at commit 932e897, printed
+SIGNOFF OPEN: 29 checks passed, none failed, and one item is open. That item is a limit of the sign-off command
 itself, listed in `signoff/pending` with a reason that starts with `tool:`.
 The layer check counts the 56 signal ports' bond pads on TopMetal2 as signal
 shapes above Metal5. The floorplan check's layer test on the routed DEF
 (`make check-signal-layers`) stands in and passes: every routed signal wire
 lies on Metal1 to Metal5. Every own check passed, and each failed on its bad
-input. The verdict is therefore not SIGNOFF PASS; see `runs/so-03.rst`.
+input. The verdict is therefore not SIGNOFF PASS, for either release; see
+`runs/so-03.rst` and `runs/so-06.rst`.
+
+![Change 1: the counters' region with the wired spares and the 118 rerouted nets highlighted](doc/eco1_nets.png)
 
 ## Releases
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
-| 1.0 | 076ba4d, tagged `v1.0` (see `runs/release-1.0.rst`) | so-04, `make signoff` from a clean checkout at design commit 932e897; rebuilt at 076ba4d as so-05 with the same DEF, netlist and GDS | SIGNOFF OPEN: 29 passed, none failed | `routing:top_layer`, a `tool:` row in `signoff/pending`; its stand-in `make check-signal-layers` passes. Not signed off. |
+| 1.1 (candidate) | 2f01c8e, not tagged | so-06, `make signoff` from a clean checkout at 2f01c8e | release 1.0 SIGNOFF OPEN; change 1 SIGNOFF FAIL on record alone (29 passed) | the record rows of the change, written after so-06, wait for a whole run; `lippe_irt_eco1:routing:top_layer` (`tool:` row). Not released. |
+| 1.0 | 076ba4d, tagged `v1.0` (see `runs/release-1.0.rst`) | so-04, `make signoff` from a clean checkout at design commit 932e897; rebuilt at 076ba4d as so-05 with the same DEF, netlist and figures | SIGNOFF OPEN: 29 passed, none failed | `routing:top_layer`, a `tool:` row in `signoff/pending`; its stand-in `make check-signal-layers` passes. Not signed off. |
 
 Between 932e897 and release 1.0 no input of the layout or of the sign-off
 changed: `git diff --stat 932e897 v1.0 -- rtl constraints flow tools signoff
@@ -78,31 +93,45 @@ there is no separate hierarchy to time across. Core 2,268.00 um square.
   netlists (gate-level simulation 18 of 18 in so-04). Coverage passes, and the
   mutant check catches 28 of 30 and 18 of 20 in control logic (bars 26 and
   14); `tb/README.rst` gives the four survivors, each equivalent with the
-  argument. In four-state simulation the reset run exits 1 in its
-  random-start step (see `tb/README.rst`); the sign-off runs the bench in
-  Verilator.
+  argument. The sign-off runs the bench in Verilator; `make bench-4state`
+  runs all nine in four states, where they pass since the reset run holds
+  the chip's assertions off until its first reset has ended (they had checked
+  registers still X before it).
 - **Record.** `runs/signoff.csv` was written by the sign-off command's
   `--record` on so-04's views in its checkout.
-- **Hand-off.** `make handoff RUN=so-04` builds the views of the release
-  database into `build/handoff/` with a manifest of checksums; nothing there
-  is committed.
+- **Hand-off.** `make handoff RUN=NAME` builds the views of the release
+  database into `build/handoff/` with a manifest of checksums, and
+  `make eco1-handoff RUN=NAME` those of change 1 into `build/handoff-eco1/`.
+  The manifests of each release stand in `runs/handoff-*.rst`.
 - **Weaknesses.** The transmit window has about 0.5 ns of margin on each side
   at the slow corner and depends on each divider and its delay cells standing
   at their pad. A receive lane stores no express frame while it holds a
   preemptable frame between fragments. The hand-off SPEF is extracted with
   the kit's max, nom and min rules, while the sign-off command scales its
   nominal rules by 1.12 and 0.88.
+- **Weaknesses of change 1.** `+test=counter_race` races each counter from a
+  low value only and reads back only the raced counter, so a race from 2 or
+  more, a count at 0xFFFF and a clear reaching a neighbouring counter are
+  judged on the netlist by equivalence alone (design review, R39, R41 and
+  R49). A read followed by a clear still removes the counts made between
+  them, in both releases (R42). The change used the free a21oi, inv and mux2
+  cells nearest the counters: the farthest instance now lies 430 um from a
+  free a21oi and 427 um from a free inv, though still 178 um from a group
+  with a free cell.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design description and testbench on the RTL, synthesis, the layout through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, early sign-off of the constraints on the placed DEF |
+| `make ci` | the test command: design description and testbench on the RTL, the testbench in four states, design description and testbench of change 1's patched copy, synthesis, the layout through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, early sign-off of the constraints on the placed DEF |
 | `make synth` | synthesis to `build/syn/lippe_irt.v` |
 | `make layout` | floorplan, pad ring, macros, power grid, scan, placement, spares, picture and floorplan check |
-| `make signoff` | every stage to the final GDS and views, then the sign-off command, the project's own checks with their logs, and each check on its bad input |
+| `make signoff` | every stage to the final GDS and views, then the sign-off command, the project's own checks with their logs, and each check on its bad input; then change 1 on that database and its own sign-off and checks |
+| `make eco1` | change 1: the patch applied to a copy and synthesized, the stage on the routed release database, and the change's GDS, views and reports in `build/eco1/` |
+| `make bench-4state` | every testbench run on the RTL in four states |
 | `make checks`, `make checks-fail` | the project's own checks, and each of them on its bad input |
 | `make handoff RUN=NAME` | the hand-off views in `build/handoff/` from the final database: GDS, netlists, LEF, Liberty, SPEF, SDC of each mode, pad list, manifest |
+| `make eco1-handoff RUN=NAME` | the same views of change 1's database in `build/handoff-eco1/` |
 | `make model` | the 802.3br preemption models (outside CI) |
 
 `.ci/run` installs what the build needs and runs `make ci`. Make `build/` a
@@ -118,6 +147,7 @@ names with their versions. rumur runs the protocol models.
 ## Documents
 
 - `doc/specification.rst`: the specification, with the floorplan, the budgets and the power plan
+- `eco/`: change 1 (its patch, stage, local fill and make rules), and `DEVELOPERS.md` for how a change after a release is made
 - `doc/interface.rst`: pins, registers and timing constants
 - `doc/design_review.rst`: the review table
 - `doc/integration.rst`: notes for board and chip integration
