@@ -20,9 +20,14 @@ lippe_irt_eco1,bench_cycles_per_byte,8
 lippe_irt_eco1,cell_area_um2,1.6901e+06
 lippe_irt_eco1,core_area_um2,5.14382e+06
 lippe_irt_eco1,die_area_um2,8.9626e+06
+lippe_irt_eco1,excepted_endpoints,1092
+lippe_irt_eco1,exceptions,26
 lippe_irt_eco1,hold_slack_ns,0.067118
+lippe_irt_eco1,max_delays_ns,45
+lippe_irt_eco1,multicycles,3
 lippe_irt_eco1,period_ns,10
 lippe_irt_eco1,power_mw,94.5028
 lippe_irt_eco1,setup_slack_ns,0.301343
 lippe_irt_eco1,synth_cells,59541
+lippe_irt_eco1,timed_endpoints,171580
 lippe_irt_eco1,wire_length_um,7.05576e+06
