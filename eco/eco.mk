@@ -84,9 +84,11 @@ endif
 # The project's own checks on the change's views
 # Scan chains are those of the release database, which the change keeps, and the reset check reads the patched RTL.
 ECO1_SIGNOFF_OUT := build/signoff/$(TOP)_eco1
-ECO1_CHECK_VARS := LAYOUT_BUILD=$(ECO1_LAYOUT) CHECKS_BUILD=$(ECO1_DIR)/checks \
+ECO1_CHECK_VARS = LAYOUT_BUILD=$(ECO1_LAYOUT) CHECKS_BUILD=$(ECO1_DIR)/checks \
   CHECK_CHAINS=$(LAYOUT_BUILD)/reports/scan_chains.txt CHECK_CURRENTS=$(ECO1_SIGNOFF_OUT)/ir \
-  CHECK_RTL="$(ECO1_RTL)" CHECK_SPARES_ARGS="--used $(ECO1_LAYOUT)/reports/eco1_spares.txt"
+  CHECK_RTL="$(ECO1_RTL)" CHECK_SPARES_ARGS="--used $(ECO1_LAYOUT)/reports/eco1_spares.txt" \
+  CHECKS="$(CHECKS) eco1-check-trunk-spacing" ECO1_START_DEF=$(FINAL_DEF)
+ECO1_START_DEF ?= $(FINAL_DEF)
 
 .PHONY: eco1-checks eco1-checks-log eco1-checks-fail signoff-eco1
 SIGNOFF_CHANGES += signoff-eco1
@@ -106,12 +108,21 @@ signoff-eco1: eco1
 	else echo "eco1 checks: all passed"; fi; \
 	$(MAKE) --no-print-directory eco1-checks-fail || status=1; exit $$status
 
-# Show that the spares check fails when a spare that the change wired is left off its list
+# Changed wires keep the clock trunks' non-default spacing, which sign-off does not judge
+.PHONY: eco1-check-trunk-spacing
+eco1-check-trunk-spacing:
+	$(PYTHON) eco/neighbours.py --base $(ECO1_START_DEF) --changed $(ECO1_LAYOUT)/final.def --rule-spacing
+
+# Show that the spares check fails when a spare that the change wired is left off its list,
+# and the trunk check when a changed wire runs one track beside a trunk
 eco1-checks-fail:
 	@mkdir -p $(CHECKS_BUILD)/bad
 	@head -n -1 $(ECO1_LAYOUT)/reports/eco1_spares.txt > $(CHECKS_BUILD)/bad/eco1_spares.txt
 	@$(call expect-failure,eco1_spares,$(PYTHON) scripts/spares.py --def $(ECO1_LAYOUT)/final.def --lef $(CHECK_LEFS) \
 	  --used $(CHECKS_BUILD)/bad/eco1_spares.txt,1 unlisted)
+	@$(PYTHON) tests/cases/trunk_neighbour.py --def $(ECO1_LAYOUT)/final.def --out $(CHECKS_BUILD)/bad/eco1_trunk.def
+	@$(call expect-failure,eco1_trunk_spacing,$(PYTHON) eco/neighbours.py --base $(ECO1_LAYOUT)/final.def \
+	  --changed $(CHECKS_BUILD)/bad/eco1_trunk.def --rule-spacing,inside the spacing of)
 
 # Hand-off views of the change's database, as the release's are made
 .PHONY: eco1-handoff

@@ -348,10 +348,24 @@ proc route_touched {touched report} {
     }
   }
   set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # Route the touched nets under the clock trunks' non-default rule
+  # The router keeps a rule's spacing only around the net that it routes, and a held trunk gets the
+  # library's spacing alone, so the new wires take the trunks' spacing from every neighbour.
+  set rules [$block getNonDefaultRules]
+  if {[llength $rules] != 1} {
+    error "expected the clock trunks' non-default rule alone, found [llength $rules] rules"
+  }
+  foreach name $touched {
+    [$block findNet $name] setNonDefaultRule [lindex $rules 0]
+  }
   utl::redirectStringBegin
   set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -or_seed 0 -verbose 1} message]
   set text [utl::redirectStringEnd]
   puts -nonewline $text
+  foreach name $touched {
+    [$block findNet $name] setNonDefaultRule NULL
+  }
   foreach net [$block getNets] {
     if {[$net getWireType] eq "FIXED"} {
       $net setWireType ROUTED
