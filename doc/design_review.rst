@@ -607,10 +607,13 @@ views. A case that none of these covers is marked open.
      - medium
      - Test: a race from N >= 2, and again from N = 0 for the clock gate of
        R45.
-     - Open in part. ``+test=counter_race`` clears each counter half a cycle
-       away from its count and races the next clear from that low value, so
-       N >= 2 is not raced. Equivalence with the patched RTL covers the
-       netlist.
+     - ``+test=counter_race`` on the patched copy races every clear of its
+       sweep on all 20 counters from N = 2 or more, which a read away from
+       the count shows before each clear, and one more clear from N = 0. It
+       fails on RTL that ignores every other clear, that leaves N + 1 or N
+       where a clear meets a count, or that keeps 0 there from N = 0.
+       Equivalence with the patched RTL covers the netlist. N = 0xFFFE and
+       0xFFFF stay open (R39).
    * - R42
      - Read followed by a clear. The host has no read-and-clear access, so it
        reads a counter in one transfer and clears it in the next. Every event
@@ -713,9 +716,14 @@ views. A case that none of these covers is marked open.
      - low
      - Test: ``+test=counter_race`` reads all 20 counters after every race,
        and writes 0x001F and 0x0034 to 0x0037 during a count.
-     - Equivalence in the change's sign-off for the netlist. On the RTL open:
-       ``+test=counter_race`` reads back only the counter it races, and
-       writes to the neighbouring addresses during a count are not made.
+     - Equivalence in the change's sign-off for the netlist. On the RTL,
+       ``+test=counter_race`` reads all 20 counters after each race, and
+       every counter not raced since must stay or count on by one a cycle.
+       It writes 0x001F and 0x0034 to 0x0037 with the request where a clear
+       would meet a count, four counters each, and the counter must count on
+       undisturbed. Open on the RTL during a count: clears with data 1 or
+       0xFFFFFFFF, a transfer cut short, another command byte, and a write
+       to ``HOST_CELLS``, which may change only while ``switch_en`` is 0.
    * - R50
      - Text. The clear rule stands both in the register paragraph and in
        "Where requests meet", and the release history three times. The
