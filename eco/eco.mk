@@ -114,7 +114,7 @@ eco1-check-trunk-spacing:
 	$(PYTHON) eco/neighbours.py --base $(ECO1_START_DEF) --changed $(ECO1_LAYOUT)/final.def --rule-spacing
 
 # Show that the spares check fails when a spare that the change wired is left off its list,
-# and the trunk check when a changed wire runs one track beside a trunk
+# the trunk check when a changed wire runs one track beside a trunk, and the counter race on faulty RTL
 eco1-checks-fail:
 	@mkdir -p $(CHECKS_BUILD)/bad
 	@head -n -1 $(ECO1_LAYOUT)/reports/eco1_spares.txt > $(CHECKS_BUILD)/bad/eco1_spares.txt
@@ -123,6 +123,20 @@ eco1-checks-fail:
 	@$(PYTHON) tests/cases/trunk_neighbour.py --def $(ECO1_LAYOUT)/final.def --out $(CHECKS_BUILD)/bad/eco1_trunk.def
 	@$(call expect-failure,eco1_trunk_spacing,$(PYTHON) eco/neighbours.py --base $(ECO1_LAYOUT)/final.def \
 	  --changed $(CHECKS_BUILD)/bad/eco1_trunk.def --rule-spacing,inside the spacing of)
+	@$(MAKE) --no-print-directory eco1-race-fail
+
+# Show that the counter race fails on the release's clear and on clears that keep the value, reach a
+# neighbouring counter or follow a write to an address beside the counters
+ECO1_RACE_CASES := release10:rtl/event_counter.v:a.clear.0.cycles.from.the.count.left.0..expected.1 \
+  keep_value:rtl/event_counter.v:cycles.from.the.count.left.[2-9][0-9]*..expected.1 \
+  neighbour_clear:rtl/host_regs.v:neither.none.nor.one.a.cycle \
+  stamp_clear:rtl/host_regs.v:across.a.write.to.0x00
+.PHONY: eco1-race-fail
+eco1-race-fail: $(ECO1_DESIGN)
+	@mkdir -p $(CHECKS_BUILD)/bad
+	@$(foreach case,$(ECO1_RACE_CASES),$(call expect-failure,race_$(word 1,$(subst :, ,$(case))),$(PYTHON) eco/race_case.py \
+	  --design $(ECO1_DESIGN) --config $(ECO1_CONFIG) --source $(ECO1_SRC) --file $(word 2,$(subst :, ,$(case))) \
+	  --sed tests/cases/race/$(word 1,$(subst :, ,$(case))).sed --out $(ECO1_DIR)/race/$(word 1,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))));)
 
 # Hand-off views of the change's database, as the release's are made
 .PHONY: eco1-handoff
