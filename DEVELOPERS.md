@@ -44,3 +44,10 @@ database that rewires spare cells and routes only the touched nets
 (`signoff/lippe_irt_eco1.toml`), whose `[frozen]` table holds the change to
 metal, and `make signoff` signs off the release and then each change.
 `make eco1-handoff RUN=NAME` writes the change's hand-off views.
+
+The router held back by a change keeps a non-default rule's spacing only
+around the net that it routes. The clock trunks are held, so a change's stage
+routes its touched nets under the trunks' rule and clears the rule after
+(`eco/eco1.tcl`); `make eco1-check-trunk-spacing` measures the changed wires
+against every trunk's spacing, which the sign-off command does not judge.
+`make eco1-race-fail` runs the change's bench on copies with faults put in.
