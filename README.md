@@ -109,15 +109,19 @@ there is no separate hierarchy to time across. Core 2,268.00 um square.
   preemptable frame between fragments. The hand-off SPEF is extracted with
   the kit's max, nom and min rules, while the sign-off command scales its
   nominal rules by 1.12 and 0.88.
-- **Weaknesses of change 1.** `+test=counter_race` races each counter from a
-  low value only and reads back only the raced counter, so a race from 2 or
-  more, a count at 0xFFFF and a clear reaching a neighbouring counter are
-  judged on the netlist by equivalence alone (design review, R39, R41 and
-  R49). A read followed by a clear still removes the counts made between
-  them, in both releases (R42). The change used the free a21oi, inv and mux2
-  cells nearest the counters: the farthest instance now lies 430 um from a
-  free a21oi and 427 um from a free inv, though still 178 um from a group
-  with a free cell.
+- **Weaknesses of change 1.** No counter reaches 0xFFFF in any run, so the
+  stop there and a clear that meets a count at 0xFFFF are judged on the
+  netlist by equivalence with the patched RTL alone (design review, R39).
+  Clears with data other than 0, a transfer cut short, another command byte
+  and a write to `HOST_CELLS` during a count are not raced (R49). A read
+  followed by a clear still removes the counts made between them, in both
+  releases (R42). The change used the free a21oi, inv and mux2 cells nearest
+  the counters: the farthest instance now lies 430 um from a free a21oi and
+  427 um from a free inv, though still 178 um from a group with a free cell.
+  The change's new wires run within 1 um of the clock trunk
+  `clknet_7_10__f` for 275 um, outside its non-default spacing, which adds
+  about 9 fF to the trunk and moves the worst setup path's launch by some
+  7 ps (`runs/eco1-02.rst`).
 
 ## Using the repository
 
@@ -128,6 +132,7 @@ there is no separate hierarchy to time across. Core 2,268.00 um square.
 | `make layout` | floorplan, pad ring, macros, power grid, scan, placement, spares, picture and floorplan check |
 | `make signoff` | every stage to the final GDS and views, then the sign-off command, the project's own checks with their logs, and each check on its bad input; then change 1 on that database and its own sign-off and checks |
 | `make eco1` | change 1: the patch applied to a copy and synthesized, the stage on the routed release database, and the change's GDS, views and reports in `build/eco1/` |
+| `make eco1-checks`, `make eco1-checks-fail` | the project's checks on change 1's views, with the trunk spacing of its wires; each check on its bad input, and the counter race on four faulty copies of the patched RTL (`make eco1-race-fail`) |
 | `make bench-4state` | every testbench run on the RTL in four states |
 | `make checks`, `make checks-fail` | the project's own checks, and each of them on its bad input |
 | `make handoff RUN=NAME` | the hand-off views in `build/handoff/` from the final database: GDS, netlists, LEF, Liberty, SPEF, SDC of each mode, pad list, manifest |
