@@ -212,3 +212,12 @@ rtl. Hold at placement is before the clock tree and before hold repair.
      - DRC 3 of 3, LVS 25 of 25 for both; the change's record check failed (five rows missing)
      - 59,389 synthesized (release), 59,541 (patched copy)
      - `so-06 <so-06.rst>`_
+   * - eco1-02
+     - change 1 routed under the clock trunks' spacing rule: the same 31 spares and 118 nets
+     - +0.303 (slow, recovery, development sign-off); least at a changed bit +3.251 (stage, slow)
+     - 0
+     - 
+     - 
+     - 0 router violations; no changed wire inside a trunk's spacing (37.0 um before)
+     - 0 cells added or moved; wire +23.0 mm
+     - `eco1-02 <eco1-02.rst>`_
