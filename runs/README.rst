@@ -221,3 +221,12 @@ rtl. Hold at placement is before the clock tree and before hold repair.
      - 0 router violations; no changed wire inside a trunk's spacing (37.0 um before)
      - 0 cells added or moved; wire +23.0 mm
      - `eco1-02 <eco1-02.rst>`_
+   * - so-07
+     - release 1.1: release 1.0 and change 1 signed off from a clean checkout (make signoff), both SIGNOFF OPEN on the tool row alone
+     - 1.0 +0.310, change 1 +0.303 (slow, recovery)
+     - 0
+     - 1.0 +0.063, change 1 +0.066 (shift, fast)
+     - 0 at global route (release)
+     - DRC 3 of 3, LVS 25 of 25 for both; record 18 of 18 for both
+     - 59,389 synthesized (release), 59,541 (patched copy); change: 0 cells added or moved, 118 nets rerouted
+     - `so-07 <so-07.rst>`_

@@ -15,18 +15,18 @@ The picture is drawn by `flow/picture.tcl` from the routed database of the
 release run so-04: pad ring, the eight SRAMs, the standard cells in grey, and the
 centre-channel keep-outs beside the schedule and descriptor SRAMs in black.
 
-**State.** Change 1, a metal-only ECO after which a counter keeps a count
-that meets a host clear (`eco/`, `runs/eco1-01.rst`), is built on the routed
-release 1.0 database and is meant to become release 1.1. Run so-06,
-`make signoff` from a clean checkout at commit 2f01c8e, printed SIGNOFF OPEN
-for release 1.0 and SIGNOFF FAIL for the change: every check of the change
-passed (DRC, LVS, equivalence with the patched RTL, frozen with no cell added
-or moved, slack, electrical, gate-level simulation, mutants, the own checks)
-except the record check, because `runs/signoff.csv` lacked five of the
-change's timing counts, and routing's tool row. The rows have since been
-recorded; no whole run has judged them, so release 1.1 is not tagged. The
-table below gives release 1.0's figures, and `runs/so-06.rst` compares them
-with the change's.
+**State.** Release 1.1 is release 1.0's routed database with change 1, a
+metal-only ECO after which a counter keeps a count that meets a host clear
+(`eco/`, `runs/eco1-01.rst`, `runs/eco1-02.rst`). Run so-07, `make signoff`
+from a clean checkout at commit a01ffee, rebuilt release 1.0 with the same
+DEF, netlist and figures and printed SIGNOFF OPEN for it, then made the
+change and printed SIGNOFF OPEN for it too: 30 checks passed (DRC, LVS,
+equivalence with the patched RTL, frozen with no cell added, removed, resized
+or moved, record, slack, electrical, gate-level simulation, mutants and the
+rest), none failed, and routing is open on its tool row alone. The project's
+checks passed on both databases and each failed on its bad input. The table
+below gives release 1.0's figures, and `runs/so-07.rst` compares them with
+the change's.
 The whole sign-off of release 1.0, run so-04 at commit 932e897, printed
 SIGNOFF OPEN: 29 checks passed, none failed, and one item is open. That item is a limit of the sign-off command
 itself, listed in `signoff/pending` with a reason that starts with `tool:`.
@@ -34,16 +34,20 @@ The layer check counts the 56 signal ports' bond pads on TopMetal2 as signal
 shapes above Metal5. The floorplan check's layer test on the routed DEF
 (`make check-signal-layers`) stands in and passes: every routed signal wire
 lies on Metal1 to Metal5. Every own check passed, and each failed on its bad
-input. The verdict is therefore not SIGNOFF PASS, for either release; see
-`runs/so-03.rst` and `runs/so-06.rst`.
+input. The tool row was tried again with the sign-off command 1.6d in so-07
+and still counts the bond pads. The verdict is therefore not SIGNOFF PASS,
+for either release; see `runs/so-03.rst` and `runs/so-07.rst`.
 
 ![Change 1: the counters' region with the wired spares and the 118 rerouted nets highlighted](doc/eco1_nets.png)
+
+The picture of change 1 is drawn by `eco/picture_eco1.tcl` from the change's
+routed database in run so-07.
 
 ## Releases
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
-| 1.1 (candidate) | 2f01c8e, not tagged | so-06, `make signoff` from a clean checkout at 2f01c8e | release 1.0 SIGNOFF OPEN; change 1 SIGNOFF FAIL on record alone (29 passed) | the record rows of the change, written after so-06, wait for a whole run; `lippe_irt_eco1:routing:top_layer` (`tool:` row). Not released. |
+| 1.1 | release commit tagged `v1.1` (see `runs/release-1.1.rst`); design commit a01ffee | so-07, `make signoff` from a clean checkout at a01ffee | SIGNOFF OPEN for change 1: 30 passed, none failed (release 1.0 in the same run: 29 passed, none failed) | `lippe_irt_eco1:routing:top_layer`, a `tool:` row in `signoff/pending`; its stand-in `make check-signal-layers` passes. A clear that meets a count at 0xFFFF is judged by equivalence alone (R39); a read followed by a clear still loses counts (R42). Not signed off. |
 | 1.0 | 076ba4d, tagged `v1.0` (see `runs/release-1.0.rst`) | so-04, `make signoff` from a clean checkout at design commit 932e897; rebuilt at 076ba4d as so-05 with the same DEF, netlist and figures | SIGNOFF OPEN: 29 passed, none failed | `routing:top_layer`, a `tool:` row in `signoff/pending`; its stand-in `make check-signal-layers` passes. Not signed off. |
 
 Between 932e897 and release 1.0 no input of the layout or of the sign-off
