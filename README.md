@@ -47,7 +47,7 @@ routed database in run so-07.
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
-| 1.1 | release commit tagged `v1.1` (see `runs/release-1.1.rst`); design commit a01ffee | so-07, `make signoff` from a clean checkout at a01ffee | SIGNOFF OPEN for change 1: 30 passed, none failed (release 1.0 in the same run: 29 passed, none failed) | `lippe_irt_eco1:routing:top_layer`, a `tool:` row in `signoff/pending`; its stand-in `make check-signal-layers` passes. A clear that meets a count at 0xFFFF is judged by equivalence alone (R39); a read followed by a clear still loses counts (R42). Not signed off. |
+| 1.1 | 5ea7a9f, tagged `v1.1` (see `runs/release-1.1.rst`); design commit a01ffee | so-07, `make signoff` from a clean checkout at a01ffee | SIGNOFF OPEN for change 1: 30 passed, none failed (release 1.0 in the same run: 29 passed, none failed) | `lippe_irt_eco1:routing:top_layer`, a `tool:` row in `signoff/pending`; its stand-in `make check-signal-layers` passes. A clear that meets a count at 0xFFFF is judged by equivalence alone (R39); a read followed by a clear still loses counts (R42). Not signed off. |
 | 1.0 | 076ba4d, tagged `v1.0` (see `runs/release-1.0.rst`) | so-04, `make signoff` from a clean checkout at design commit 932e897; rebuilt at 076ba4d as so-05 with the same DEF, netlist and figures | SIGNOFF OPEN: 29 passed, none failed | `routing:top_layer`, a `tool:` row in `signoff/pending`; its stand-in `make check-signal-layers` passes. Not signed off. |
 
 Between 932e897 and release 1.0 no input of the layout or of the sign-off
