@@ -27,12 +27,6 @@ ifneq ($(wildcard flow/handoff.mk),)
 include flow/handoff.mk
 endif
 
-# Metal-only changes on the released database, which add their sign-off targets to SIGNOFF_CHANGES
-SIGNOFF_CHANGES :=
-ifneq ($(wildcard eco/eco.mk),)
-include eco/eco.mk
-endif
-
 # Protocol models, which run outside CI
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -90,7 +84,7 @@ signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-design -j 4
 
 # Checks of every landing, in order
-CI_STEPS ?= signoff-design bench-4state eco1-design synth $(CI_LAYOUT_STEPS) equivalence early
+CI_STEPS ?= signoff-design bench-4state synth $(CI_LAYOUT_STEPS) equivalence early
 
 ci:
 	@passed=0; for step in $(CI_STEPS); do echo "ci: $$step"; \
@@ -98,14 +92,13 @@ ci:
 	else echo "ci: $$step failed"; echo "$$passed passed, 1 failed"; exit 1; fi; done; \
 	echo "$$passed passed, 0 failed"
 
-# Whole sign-off of the final layout, which the layout names as SIGNOFF_INPUTS, then of each change to it
+# Whole sign-off of the final layout, which the layout names as SIGNOFF_INPUTS
 # The project's checks keep their logs for the sign-off checklist, and each is shown to fail on its bad input.
 signoff: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j 8; status=$$?; \
 	$(MAKE) --no-print-directory checks-log; \
 	if grep -L '^exit 0$$' $(CHECKS_BUILD)/logs/*.log | grep -q .; then echo "checks: failed:"; grep -L '^exit 0$$' $(CHECKS_BUILD)/logs/*.log; status=1; \
 	else echo "checks: all passed"; fi; \
-	$(MAKE) --no-print-directory checks-fail || status=1; \
-	for change in $(SIGNOFF_CHANGES); do $(MAKE) --no-print-directory $$change || status=1; done; exit $$status
+	$(MAKE) --no-print-directory checks-fail || status=1; exit $$status
 
 FORCE:

@@ -73,7 +73,8 @@
       "+test=memory",
       "+test=spi",
       "+test=reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=counter_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,12 +8,12 @@ module event_counter (
   output reg  [15:0] value
 );
 
-  // Clear wins over a count in the same cycle, then stop at the top
+  // A clear leaves 0, or 1 when it meets a count, so that no event is lost; then stop at the top
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       value <= 16'd0;
     else if (clear)
-      value <= 16'd0;
+      value <= {15'd0, count};
     else if (count && (value != 16'hFFFF))
       value <= value + 16'd1;
   end

@@ -163,6 +163,20 @@ checks-fail:
 	@sed -f tests/cases/signal_layers_bad.sed $(CHECK_DEF) > $(CHECKS_BUILD)/bad/signal_layers.def
 	@$(call expect-failure,signal_layers,$(PYTHON) scripts/check_floorplan.py --routed \
 	  --def $(CHECKS_BUILD)/bad/signal_layers.def --settings flow/settings.tcl,FAIL  signal wires only on Metal1 to Metal5)
+	@$(MAKE) --no-print-directory race-fail
 	@echo "checks-fail: every check failed on its bad input"
+
+# Show that the counter race fails on release 1.0's clear and on clears that keep the value, reach a
+# neighbouring counter or follow a write to an address beside the counters
+RACE_CASES := release10:rtl/event_counter.v:a.clear.0.cycles.from.the.count.left.0..expected.1 \
+  keep_value:rtl/event_counter.v:cycles.from.the.count.left.[2-9][0-9]*..expected.1 \
+  neighbour_clear:rtl/host_regs.v:neither.none.nor.one.a.cycle \
+  stamp_clear:rtl/host_regs.v:across.a.write.to.0x00
+.PHONY: race-fail
+race-fail:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	@$(foreach case,$(RACE_CASES),$(call expect-failure,race_$(word 1,$(subst :, ,$(case))),$(PYTHON) scripts/race_case.py \
+	  --design design.json --config $(SIGNOFF_CONFIG) --source . --file $(word 2,$(subst :, ,$(case))) \
+	  --sed tests/cases/race/$(word 1,$(subst :, ,$(case))).sed --out $(CHECKS_BUILD)/race/$(word 1,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))));)
 
 FORCE:

@@ -33,6 +33,9 @@ package irt_model_pkg;
   localparam int INIT_READ_EDGE = 8;
   localparam int INIT_RESUME_EDGE = 12;
 
+  // Counts that the model takes this close to a host clear of their counter may fall before, with or after it in the chip
+  localparam realtime CLEAR_MEET_WINDOW = 2000.0;
+
   function automatic realtime need_ns(int length);
     return (length + 20) * 80.0;
   endfunction
@@ -90,6 +93,8 @@ package irt_model_pkg;
     red_entry red[4][$];
     int counter_low[5][4];
     int counter_high[5][4];
+    realtime count_time[5][4];
+    realtime clear_time[5][4];
     int missing_drops[4];
     int ct_windows[4];
     int ct_cycles[4];
@@ -182,6 +187,8 @@ package irt_model_pkg;
         for (int c = 0; c < 5; c++) begin
           counter_low[c][p] = 0;
           counter_high[c][p] = 0;
+          count_time[c][p] = -1.0e9;
+          clear_time[c][p] = -1.0e9;
         end
       end
       cycle_start = -1.0;
@@ -212,8 +219,9 @@ package irt_model_pkg;
       if (address >= 16'h0020 && address < 16'h0034) begin
         int counter = (address - 16'h0020) / 4;
         int port = (address - 16'h0020) % 4;
-        counter_low[counter][port] = 0;
-        counter_high[counter][port] = 0;
+        counter_low[counter][port] = cleared_value(0, 0);
+        counter_high[counter][port] = cleared_value(now - count_time[counter][port] < CLEAR_MEET_WINDOW, 0);
+        clear_time[counter][port] = now;
       end
     endfunction
 
@@ -228,9 +236,20 @@ package irt_model_pkg;
         end
     endfunction
 
+    // Value that a host clear leaves on a counter: a count in the clear's own core cycle is kept
+    function int cleared_value(bit counted_with_clear, int counted_after);
+      int value = int'(counted_with_clear) + counted_after;
+      return value > 16'hFFFF ? 16'hFFFF : value;
+    endfunction
+
+    // Add a range of counts, which stop at 0xFFFF
     function void count(int counter, int port, int low, int high);
-      counter_low[counter][port] += low;
-      counter_high[counter][port] += high;
+      if (high > 0)
+        count_time[counter][port] = $realtime;
+      if ($realtime - clear_time[counter][port] < CLEAR_MEET_WINDOW)
+        low = 0;
+      counter_low[counter][port] = counter_low[counter][port] + low > 16'hFFFF ? 16'hFFFF : counter_low[counter][port] + low;
+      counter_high[counter][port] = counter_high[counter][port] + high > 16'hFFFF ? 16'hFFFF : counter_high[counter][port] + high;
     endfunction
 
     function int queue_of(byte_queue_t data);

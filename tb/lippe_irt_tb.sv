@@ -1812,6 +1812,319 @@ module lippe_irt_tb;
     check_counters("after BIST");
   endtask
 
+  // Counter race: every counter counts once a cycle of 800 core cycles (8000 ns of the timer), in the same core cycle of each
+  localparam int RACE_CYCLE = 800;
+  localparam int RACE_FRAME_START = 100;
+  localparam int RACE_SWEEP = 4;
+  localparam int RACE_REACH = 190;
+  localparam int RACE_AWAY = 200;
+  localparam logic [15:0] RACE_NEIGHBOURS[5] = '{16'h001F, 16'h0034, 16'h0035, 16'h0036, 16'h0037};
+  realtime race_origin;
+  int race_cycle;
+  int race_stimulus = 0;
+
+  // Last snapshot of every counter: value, request time of its read, and whether it was raced since
+  int snapshot_value[20];
+  realtime snapshot_time[20];
+  bit snapshot_raced[20];
+
+  function automatic string counter_name(int index);
+    string names[5] = '{"RX_FRAMES", "TX_FRAMES", "RX_ERRORS", "DROPS", "SCHED_MISS"};
+    return $sformatf("%s[%0d]", names[index / 4], index % 4);
+  endfunction
+
+  // Request time of a host access: 3 ns after the core edge at an offset in core cycles from the start of a cycle
+  function automatic realtime race_time(int cycle, int offset);
+    return race_origin + (cycle * RACE_CYCLE + offset) * period_ns + 3.0;
+  endfunction
+
+  function automatic int race_now();
+    return int'($floor(($realtime - race_origin) / (RACE_CYCLE * period_ns)));
+  endfunction
+
+  // Wait for the first cycle, from race_cycle on, in which a transfer can still put its request at the offset
+  task automatic race_wait(int offset, realtime lead, output int cycle);
+    cycle = race_cycle;
+    while (race_time(cycle, offset) - lead < $realtime)
+      cycle++;
+    race_cycle = cycle;
+    wait_until(race_time(cycle, offset) - lead);
+  endtask
+
+  // Read a counter with the request (last address bit) at an offset
+  task automatic race_read(int counter, int port, int offset, output int cycle, output int value);
+    logic [31:0] data;
+    race_wait(offset, spi.setup + spi.half_period + 23 * 2.0 * spi.half_period, cycle);
+    reg_read(A_COUNTERS + 16'(4 * counter + port), data);
+    value = $isunknown(data) ? -1 : int'(data);
+  endtask
+
+  // Write a register with the request (last data bit) at an offset
+  task automatic race_write(logic [15:0] address, logic [31:0] data, int offset, output int cycle);
+    race_wait(offset, spi.setup + spi.half_period + 55 * 2.0 * spi.half_period, cycle);
+    reg_write(address, data);
+  endtask
+
+  // Clear a counter with the request at an offset
+  task automatic race_clear(int counter, int port, int offset, output int cycle);
+    race_write(A_COUNTERS + 16'(4 * counter + port), 0, offset, cycle);
+  endtask
+
+  // Read all 20 counters and judge each one not raced since the last snapshot against its own last read. Any counter
+  // grows by at most one a cycle, plus one for the read offsets; within a step it either stays or counts once a cycle.
+  task automatic race_snapshot(string what, bit steady);
+    string values = "";
+    int judged = 0;
+    for (int index = 0; index < 20; index++) begin
+      string name = counter_name(index);
+      realtime request = $realtime + spi.setup + spi.half_period + 23 * 2.0 * spi.half_period;
+      logic [31:0] data;
+      int value;
+      reg_read(A_COUNTERS + 16'(index), data);
+      value = $isunknown(data) ? -1 : int'(data);
+      values = {values, index % 4 == 0 && index > 0 ? " |" : "", $sformatf(" %0d", value)};
+
+      // Allow the synchronizer a few core cycles either way
+      if (snapshot_time[index] >= 0.0 && !snapshot_raced[index]) begin
+        real cycles = (request - snapshot_time[index]) / (RACE_CYCLE * period_ns);
+        int least = int'($floor(cycles - 0.01));
+        int most = int'($floor(cycles + 0.01)) + 1;
+        int growth = value - snapshot_value[index];
+        judged++;
+        if (value < 0 || growth < 0 || growth > most)
+          model.fail($sformatf("counter race: %s reads %0d after %s, %0d before, %.2f cycles apart", name, value, what,
+                               snapshot_value[index], cycles));
+        else if (steady && growth != 0 && growth < least)
+          model.fail($sformatf("counter race: %s grows from %0d to %0d after %s in %.2f cycles, neither none nor one a cycle",
+                               name, snapshot_value[index], value, what, cycles));
+      end
+      snapshot_value[index] = value;
+      snapshot_time[index] = request;
+      snapshot_raced[index] = 0;
+    end
+    if (steady)
+      $display("  counters after %s:%s (%0d judged)", what, values, judged);
+    else
+      $display("  counters after %s:%s (%0d judged, new baseline)", what, values, judged);
+  endtask
+
+  // Send a 64-byte frame into every port in every cycle, to the next port's station: 1 good frames, 2 bad frames
+  task automatic race_frames(int first_cycle);
+    for (int cycle = first_cycle; ; cycle++) begin
+      wait_until(race_time(cycle, RACE_FRAME_START) - 2000.0);
+      if (race_stimulus > 0)
+        for (int p = 0; p < 4; p++) begin
+          rx_job job = make_job(p, station((p + 1) % 4), -1, 64);
+          if (race_stimulus == 2)
+            job.corrupt_byte = 20;
+          job.not_before = race_time(cycle, RACE_FRAME_START);
+          send(job);
+        end
+    end
+  endtask
+
+  // Read a counter at an offset and tell whether this cycle's count was seen: 0 or 1, and -1 for any other value
+  task automatic race_seen(string name, int counter, int port, int offset, int clear_cycle, output int seen,
+                           inout string offsets, inout string reads);
+    int cycle;
+    int value;
+    race_read(counter, port, offset, cycle, value);
+    seen = value - (cycle - clear_cycle);
+    offsets = {offsets, $sformatf(" %0d", offset)};
+    reads = {reads, $sformatf(" %0d", seen)};
+    if (seen != 0 && seen != 1) begin
+      model.fail($sformatf("counter race: %s reads %0d at offset %0d, %0d cycles after the clear", name, value, offset, cycle - clear_cycle));
+      seen = -1;
+    end
+  endtask
+
+  // Race a clear against one counter's count near an offset, and return the offset at which a request meets the count.
+  // The search starts 16 cycles wide around a guessed offset, or 1 wide at the offset that the previous port met.
+  task automatic race_counter(int counter, int port, int center, bit known, output int meet);
+    string name = counter_name(4 * counter + port);
+    string offsets = "";
+    string reads = "";
+    string clears = "";
+    string expected_clears = "";
+    string starts = "";
+    int clear_cycle;
+    int level_cycle;
+    int level;
+    int later_cycle;
+    int later;
+    int write_cycle;
+    logic [15:0] neighbour;
+    int low = known ? center : center - 8;
+    int high = known ? center + 1 : center + 8;
+    int step = 16;
+    int seen;
+    meet = -1;
+
+    // Clear half a cycle from the count, then widen the window until one read misses the count and another sees it.
+    // Reads stay within RACE_REACH cycles of the center, so each follows exactly one count per cycle since the clear.
+    race_clear(counter, port, center - RACE_CYCLE / 2, clear_cycle);
+    race_seen(name, counter, port, low, clear_cycle, seen, offsets, reads);
+    if (seen == 1) begin
+      while (seen == 1 && low > center - RACE_REACH) begin
+        high = low;
+        low = high - step < center - RACE_REACH ? center - RACE_REACH : high - step;
+        step *= 2;
+        race_seen(name, counter, port, low, clear_cycle, seen, offsets, reads);
+      end
+      seen = seen == 0 ? 1 : -1;
+    end else if (seen == 0) begin
+      race_seen(name, counter, port, high, clear_cycle, seen, offsets, reads);
+      while (seen == 0 && high < center + RACE_REACH) begin
+        low = high;
+        high = low + step > center + RACE_REACH ? center + RACE_REACH : low + step;
+        step *= 2;
+        race_seen(name, counter, port, high, clear_cycle, seen, offsets, reads);
+      end
+    end
+    if (seen != 1) begin
+      model.fail($sformatf("counter race: %s, no count found within %0d cycles of offset %0d (reads at%s see%s)", name, RACE_REACH,
+                           center, offsets, reads));
+      return;
+    end
+
+    // Halve the window to the last offset whose read misses the count
+    while (high - low > 1) begin
+      int middle = (low + high) / 2;
+      race_seen(name, counter, port, middle, clear_cycle, seen, offsets, reads);
+      if (seen < 0)
+        return;
+      if (seen == 1)
+        high = middle;
+      else
+        low = middle;
+    end
+    meet = low;
+    $display("  %s: reads at offsets%s see%s, so a request at offset %0d meets the count", name, offsets, reads, meet);
+
+    // Clear at every offset around the count and read what is left. A read and a write whose requests come at the same
+    // time are handled in the same core cycle, so the clear must keep the count exactly where the read missed it.
+    // Each clear races from a value N of 2 or more, read away from the count in the cycle before, so that a kept
+    // count (1), an ignored clear (N + 1) and a lost clear and count (N) all end differently.
+    race_read(counter, port, meet + RACE_AWAY, level_cycle, level);
+    for (int offset = meet - RACE_SWEEP; offset <= meet + RACE_SWEEP; offset++) begin
+      int expected = model.cleared_value(offset == meet, offset < meet ? 1 : 0);
+      logic [31:0] data;
+      int cycle;
+      starts = {starts, $sformatf(" %0d", level)};
+      if (level < 2)
+        model.fail($sformatf("counter race: %s reads %0d before the clear at %0d cycles from the count, expected 2 or more",
+                             name, level, offset - meet));
+      race_clear(counter, port, offset, cycle);
+      reg_read(A_COUNTERS + 16'(4 * counter + port), data);
+      clears = {clears, $sformatf(" %0d", data)};
+      expected_clears = {expected_clears, $sformatf(" %0d", expected)};
+      if (data !== expected)
+        model.fail($sformatf("counter race: %s, a clear %0d cycles from the count left %0d, expected %0d", name, offset - meet, data, expected));
+
+      // Let the counter count once or twice more, until it reaches 2
+      if (offset < meet + RACE_SWEEP) begin
+        race_read(counter, port, meet + RACE_AWAY, level_cycle, level);
+        if (level < 2)
+          race_read(counter, port, meet + RACE_AWAY, level_cycle, level);
+      end
+    end
+    $display("  %s: clears at offsets %0d to %0d race from%s and leave%s, expected%s", name, meet - RACE_SWEEP, meet + RACE_SWEEP,
+             starts, clears, expected_clears);
+
+    // Race the count again from the 0 that the last clear left, because a clock gate that stays shut at 0 would lose it
+    begin
+      int expected = model.cleared_value(1, 0);
+      logic [31:0] data;
+      int cycle;
+      race_clear(counter, port, meet, cycle);
+      reg_read(A_COUNTERS + 16'(4 * counter + port), data);
+      if (data !== expected)
+        model.fail($sformatf("counter race: %s, a clear that meets the count from 0 left %0d, expected %0d", name, data, expected));
+      $display("  %s: a clear at offset %0d from 0 leaves %0d, expected %0d", name, meet, data, expected);
+    end
+    race_read(counter, port, meet + RACE_AWAY, level_cycle, level);
+    if (level < 2)
+      race_read(counter, port, meet + RACE_AWAY, level_cycle, level);
+
+    // Write a neighbouring address with the request where a clear would meet the count, and see the counter count on
+    neighbour = RACE_NEIGHBOURS[(4 * counter + port) % 5];
+    race_write(neighbour, 32'hFFFF_FFFF, meet, write_cycle);
+    race_read(counter, port, meet + RACE_AWAY, later_cycle, later);
+    if (later != level + later_cycle - level_cycle)
+      model.fail($sformatf("counter race: %s reads %0d in cycle %0d and %0d in cycle %0d, across a write to 0x%04x at offset %0d",
+                           name, level, level_cycle, later, later_cycle, neighbour, meet));
+    $display("  %s: reads %0d and %0d at offset %0d of cycles %0d and %0d, across a write to 0x%04x at offset %0d", name, level,
+             later, meet + RACE_AWAY, level_cycle, later_cycle, neighbour, meet);
+  endtask
+
+  // Race the counter of every port, starting each search where the previous port's count was
+  task automatic race_ports(int counter, int center);
+    bit known = 0;
+    for (int p = 0; p < 4; p++) begin
+      int meet;
+      race_counter(counter, p, center, known, meet);
+      known = meet >= 0;
+      if (known)
+        center = meet;
+      snapshot_raced[4 * counter + p] = 1;
+      race_snapshot(counter_name(4 * counter + p), 1);
+    end
+  endtask
+
+  // Take a fresh snapshot where a step changes the stimulus, once the counters follow the new stimulus
+  task automatic race_baseline();
+    wait_until(race_time(race_cycle, 0));
+    race_snapshot("the change of stimulus", 0);
+  endtask
+
+  // Host clear against the count of every counter
+  task automatic test_counter_race();
+    int frame_end = RACE_FRAME_START + (64 + 8) * 8;
+    step("counter_race", "a host clear meets the count of each of the 20 counters, in every core cycle from 4 before to 4 after");
+    watchdog_us = 10000.0;
+    for (int index = 0; index < 20; index++)
+      snapshot_time[index] = -1.0;
+    bring_up(10 * RACE_CYCLE, 500, 4'b0000);
+    enable_switch(4'b0000);
+    model.enabled = 0;
+    wait_cycle_start();
+    @(posedge clk);
+    race_origin = $realtime;
+    race_stimulus = 1;
+    fork
+      race_frames(1);
+    join_none
+    race_cycle = 4;
+
+    // Search from the end of the received frame and from the end of the one sent in the next green phase
+    step("race good frames", "every port receives a good frame and sends one to the next port in every cycle");
+    race_baseline();
+    race_ports(RX_FRAMES, frame_end);
+    race_ports(TX_FRAMES, (500 + 25) / 10 + (64 + 8) * 8);
+
+    // Lengthen red so that no frame ever fits the green phase, and every port discards one frame a cycle
+    step("race discarded frames", "a red phase of 4000 ns leaves too short a green phase, and each port discards one frame a cycle");
+    reg_write(A_RED_LEN, 4000);
+    race_cycle = race_now() + 3;
+    race_baseline();
+    race_ports(DROPS, frame_end);
+
+    step("race bad frames", "every port receives a frame with a CRC error in every cycle");
+    race_stimulus = 2;
+    race_cycle = race_now() + 3;
+    race_baseline();
+    race_ports(RX_ERRORS, frame_end);
+
+    // Stop the frames and give each port a cut-through entry whose window from 1000 to 3000 ns stays empty
+    step("race missed windows", "every port skips a cut-through entry whose window no frame reaches, in every cycle");
+    race_stimulus = 0;
+    for (int p = 0; p < 4; p++)
+      write_entry(p, 0, 2000, 16'h8000 + p, 64, (p + 1) % 4, 0, 0, 1);
+    race_cycle = race_now() + 3;
+    race_baseline();
+    race_ports(SCHED_MISS, 300);
+  endtask
+
   // Pick the test from the plusargs
   initial begin
     string test;
@@ -1832,6 +2145,7 @@ module lippe_irt_tb;
       "spi": test_spi();
       "reset": test_reset();
       "bist": test_bist();
+      "counter_race": test_counter_race();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     report_cut_through();

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the counter race on a copy of the patched sources with one fault put in"""
+"""Run the counter race on a copy of the sources with one fault put in"""
 
 import argparse
 import json
@@ -10,20 +10,23 @@ from pathlib import Path
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Counter race on a faulty copy of the patched sources")
-    parser.add_argument("--design", required=True, help="design description of the patched copy")
-    parser.add_argument("--config", required=True, help="sign-off configuration of the change")
-    parser.add_argument("--source", required=True, help="folder of the patched copy")
+    parser = argparse.ArgumentParser(description="Counter race on a faulty copy of the sources")
+    parser.add_argument("--design", required=True, help="design description")
+    parser.add_argument("--config", required=True, help="sign-off configuration")
+    parser.add_argument("--source", required=True, help="folder that the design description's paths start from")
     parser.add_argument("--file", required=True, help="file to change, inside the copy")
     parser.add_argument("--sed", required=True, help="sed script that puts the fault in")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Copy the sources and put the fault in
+    # Copy the folders of the design's sources and put the fault in
     out = Path(args.out)
     shutil.rmtree(out, ignore_errors=True)
     copy = out / "src"
-    shutil.copytree(args.source, copy)
+    design = json.loads(Path(args.design).read_text())
+    paths = design["files"] + design["bench"]["files"] + [design["model"]]
+    for folder in sorted({Path(path).parts[0] for path in paths if not Path(path).is_absolute()}):
+        shutil.copytree(Path(args.source) / folder, copy / folder)
     target = copy / args.file
     before = target.read_text()
     subprocess.run(["sed", "-i", "-f", args.sed, str(target)], check=True)
@@ -32,11 +35,8 @@ def main():
     print(f"race_case: {args.file} changed by {args.sed}")
 
     # Point a design description and configuration at the copy, with the counter race alone
-    design = json.loads(Path(args.design).read_text())
-    source = args.source.rstrip("/") + "/"
-
     def moved(path):
-        return str(copy) + "/" + path[len(source):] if path.startswith(source) else path
+        return path if Path(path).is_absolute() else str(copy / path)
 
     design["files"] = [moved(path) for path in design["files"]]
     design["model"] = moved(design["model"])

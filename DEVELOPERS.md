@@ -21,7 +21,7 @@ the project's own list of open items alone:
 
 `signoff run signoff/lippe_irt.toml --only lock` compares the copy with the
 lock. Items that stay open are listed, each with its reason, in
-`signoff/pending`; a reason that starts with `tool:` marks a limit of the
+`tb/pending`; a reason that starts with `tool:` marks a limit of the
 sign-off command itself, and the README names the project's check that stands
 in for it.
 
@@ -36,18 +36,21 @@ in for it.
 
 ## Changes after a release
 
-The RTL, constraints and layout scripts of a release stay as they are. A
-later change to the released block is a patch in `eco/` that make applies to
-a copy (`build/eco1/src`), and a scripted stage on the routed release
-database that rewires spare cells and routes only the touched nets
-(`make eco1`). It has its own sign-off configuration
-(`signoff/lippe_irt_eco1.toml`), whose `[frozen]` table holds the change to
-metal, and `make signoff` signs off the release and then each change.
-`make eco1-handoff RUN=NAME` writes the change's hand-off views.
+The RTL, constraints and layout scripts of a release stay as they are at its
+commit. A metal-only change to a released database is a patch applied to a
+copy of the sources and a scripted stage on the routed release database that
+rewires spare cells and routes only the touched nets, with a sign-off
+configuration of its own whose `[frozen]` table holds the change to metal.
+Change 1 was made that way in release 1.1; its patch, stage and checks stand
+at release 1.1's commit and no longer in the main build, since the patch is
+now part of the RTL. The README's Releases table says how each release is
+rebuilt from its commit.
 
-The router held back by a change keeps a non-default rule's spacing only
+The router held back by such a change keeps a non-default rule's spacing only
 around the net that it routes. The clock trunks are held, so a change's stage
-routes its touched nets under the trunks' rule and clears the rule after
-(`eco/eco1.tcl`); `make eco1-check-trunk-spacing` measures the changed wires
-against every trunk's spacing, which the sign-off command does not judge.
-`make eco1-race-fail` runs the change's bench on copies with faults put in.
+routes its touched nets under the trunks' rule and clears the rule after, and
+measures the changed wires against every trunk's spacing, which the sign-off
+command does not judge.
+
+`make race-fail` runs the counter race on copies of the sources with faults
+put in, and `make checks-fail` calls it.

@@ -17,7 +17,7 @@ centre-channel keep-outs beside the schedule and descriptor SRAMs in black.
 
 **State.** Release 1.1 is release 1.0's routed database with change 1, a
 metal-only ECO after which a counter keeps a count that meets a host clear
-(`eco/`, `runs/eco1-01.rst`, `runs/eco1-02.rst`). Run so-07, `make signoff`
+(at commit 5ea7a9f; `runs/eco1-01.rst`, `runs/eco1-02.rst`). Run so-07, `make signoff`
 from a clean checkout at commit a01ffee, rebuilt release 1.0 with the same
 DEF, netlist and figures and printed SIGNOFF OPEN for it, then made the
 change and printed SIGNOFF OPEN for it too: 30 checks passed (DRC, LVS,
@@ -29,7 +29,7 @@ below gives release 1.0's figures, and `runs/so-07.rst` compares them with
 the change's.
 The whole sign-off of release 1.0, run so-04 at commit 932e897, printed
 SIGNOFF OPEN: 29 checks passed, none failed, and one item is open. That item is a limit of the sign-off command
-itself, listed in `signoff/pending` with a reason that starts with `tool:`.
+itself, listed in `tb/pending` with a reason that starts with `tool:`.
 The layer check counts the 56 signal ports' bond pads on TopMetal2 as signal
 shapes above Metal5. The floorplan check's layer test on the routed DEF
 (`make check-signal-layers`) stands in and passes: every routed signal wire
@@ -47,11 +47,20 @@ routed database in run so-07.
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
-| 1.1 | 5ea7a9f, tagged `v1.1` (see `runs/release-1.1.rst`); design commit a01ffee | so-07, `make signoff` from a clean checkout at a01ffee | SIGNOFF OPEN for change 1: 30 passed, none failed (release 1.0 in the same run: 29 passed, none failed) | `lippe_irt_eco1:routing:top_layer`, a `tool:` row in `signoff/pending`; its stand-in `make check-signal-layers` passes. A clear that meets a count at 0xFFFF is judged by equivalence alone (R39); a read followed by a clear still loses counts (R42). Not signed off. |
-| 1.0 | 076ba4d, tagged `v1.0` (see `runs/release-1.0.rst`) | so-04, `make signoff` from a clean checkout at design commit 932e897; rebuilt at 076ba4d as so-05 with the same DEF, netlist and figures | SIGNOFF OPEN: 29 passed, none failed | `routing:top_layer`, a `tool:` row in `signoff/pending`; its stand-in `make check-signal-layers` passes. Not signed off. |
+| 1.1 | 5ea7a9f (see `runs/release-1.1.rst`); design commit a01ffee | so-07, `make signoff` from a clean checkout at a01ffee | SIGNOFF OPEN for change 1: 30 passed, none failed (release 1.0 in the same run: 29 passed, none failed) | `lippe_irt_eco1:routing:top_layer`, a `tool:` row in `tb/pending`; its stand-in `make check-signal-layers` passes. A clear that meets a count at 0xFFFF is judged by equivalence alone (R39); a read followed by a clear still loses counts (R42). Not signed off. |
+| 1.0 | 076ba4d (see `runs/release-1.0.rst`) | so-04, `make signoff` from a clean checkout at design commit 932e897; rebuilt at 076ba4d as so-05 with the same DEF, netlist and figures | SIGNOFF OPEN: 29 passed, none failed | `routing:top_layer`, a `tool:` row in `tb/pending`; its stand-in `make check-signal-layers` passes. Not signed off. |
+
+The repository carries no tags; each release is named by its commit. A
+release is rebuilt from a clean checkout of its commit with `make signoff`
+(which at 5ea7a9f rebuilds release 1.0 and then makes and signs off change 1
+on it), and `make handoff RUN=NAME`, or `make eco1-handoff RUN=NAME` for
+release 1.1, at the same commit writes its hand-off views. Since change 1
+became part of the RTL, the main build no longer carries the change's patch,
+stage, configuration or CI step: they stand at 5ea7a9f, and their records in
+`runs/eco1-01.rst`, `runs/eco1-02.rst` and `runs/so-07.rst`.
 
 Between 932e897 and release 1.0 no input of the layout or of the sign-off
-changed: `git diff --stat 932e897 v1.0 -- rtl constraints flow tools signoff
+changed: `git diff --stat 932e897 076ba4d -- rtl constraints flow tools signoff
 tb design.json scripts Makefile model` lists only `tb/README.rst`, which no
 stage reads. `runs/release-1.0.rst` gives the comparison, and
 `runs/handoff-1.0.rst` the hand-off manifest of the release database.
@@ -104,8 +113,7 @@ there is no separate hierarchy to time across. Core 2,268.00 um square.
 - **Record.** `runs/signoff.csv` was written by the sign-off command's
   `--record` on so-04's views in its checkout.
 - **Hand-off.** `make handoff RUN=NAME` builds the views of the release
-  database into `build/handoff/` with a manifest of checksums, and
-  `make eco1-handoff RUN=NAME` those of change 1 into `build/handoff-eco1/`.
+  database into `build/handoff/` with a manifest of checksums.
   The manifests of each release stand in `runs/handoff-*.rst`.
 - **Weaknesses.** The transmit window has about 0.5 ns of margin on each side
   at the slow corner and depends on each divider and its delay cells standing
@@ -131,16 +139,13 @@ there is no separate hierarchy to time across. Core 2,268.00 um square.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design description and testbench on the RTL, the testbench in four states, design description and testbench of change 1's patched copy, synthesis, the layout through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, early sign-off of the constraints on the placed DEF |
+| `make ci` | the test command: design description and testbench on the RTL, the testbench in four states, synthesis, the layout through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, early sign-off of the constraints on the placed DEF |
 | `make synth` | synthesis to `build/syn/lippe_irt.v` |
 | `make layout` | floorplan, pad ring, macros, power grid, scan, placement, spares, picture and floorplan check |
-| `make signoff` | every stage to the final GDS and views, then the sign-off command, the project's own checks with their logs, and each check on its bad input; then change 1 on that database and its own sign-off and checks |
-| `make eco1` | change 1: the patch applied to a copy and synthesized, the stage on the routed release database, and the change's GDS, views and reports in `build/eco1/` |
-| `make eco1-checks`, `make eco1-checks-fail` | the project's checks on change 1's views, with the trunk spacing of its wires; each check on its bad input, and the counter race on four faulty copies of the patched RTL (`make eco1-race-fail`) |
+| `make signoff` | every stage to the final GDS and views, then the sign-off command, the project's own checks with their logs, and each check on its bad input, the counter race on four faulty copies of the RTL among them |
 | `make bench-4state` | every testbench run on the RTL in four states |
 | `make checks`, `make checks-fail` | the project's own checks, and each of them on its bad input |
 | `make handoff RUN=NAME` | the hand-off views in `build/handoff/` from the final database: GDS, netlists, LEF, Liberty, SPEF, SDC of each mode, pad list, manifest |
-| `make eco1-handoff RUN=NAME` | the same views of change 1's database in `build/handoff-eco1/` |
 | `make model` | the 802.3br preemption models (outside CI) |
 
 `.ci/run` installs what the build needs and runs `make ci`. Make `build/` a
@@ -156,13 +161,12 @@ names with their versions. rumur runs the protocol models.
 ## Documents
 
 - `doc/specification.rst`: the specification, with the floorplan, the budgets and the power plan
-- `eco/`: change 1 (its patch, stage, local fill and make rules), and `DEVELOPERS.md` for how a change after a release is made
 - `doc/interface.rst`: pins, registers and timing constants
 - `doc/design_review.rst`: the review table
 - `doc/integration.rst`: notes for board and chip integration
 - `doc/signoff.rst`: the sign-off checklist of the release run (generated)
 - `doc/pad_list.rst`: the pad list (generated)
 - `tb/README.rst`: the testbench runs and the mutant survivors
-- `DEVELOPERS.md`: the build folder, the locked limits and the order of work
+- `DEVELOPERS.md`: the build folder, the locked limits, the order of work and how a change after a release is made
 - `runs/README.rst`: the run table and the records of runs that decided something
 - `tools/README.rst`: the tools and what each step runs
