@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 is the database of the sign-off run so-04 (``make signoff`` from a
 clean checkout at design commit 932e897, 58 minutes), released without any
-change to the design. The release commit is 076ba4d, tagged ``v1.0``.
+change to the design. The release commit is 076ba4d; the repository carries no tags.
 
 Verdict of so-04: **SIGNOFF OPEN lippe_irt: 29 passed; open: routing**. No
 check failed. The one open item is ``lippe_irt:routing:top_layer``, whose row in
@@ -20,7 +20,7 @@ tools' include, the sign-off configuration and locked limits, the testbench,
 the design description, the project's checks, the Makefile and the protocol
 models. Between 932e897 and the release commit::
 
-    $ git diff --stat 932e897 v1.0 -- rtl constraints flow tools signoff tb design.json scripts Makefile model
+    $ git diff --stat 932e897 076ba4d -- rtl constraints flow tools signoff tb design.json scripts Makefile model
      tb/README.rst | 5 ++++-
      1 file changed, 4 insertions(+), 1 deletion(-)
 

@@ -5,8 +5,8 @@ Release 1.1 is release 1.0's routed database with metal-only change 1: a
 counter keeps a count that meets a host clear. It is the database of the
 sign-off run so-07 (``make signoff`` from a clean checkout at design commit
 a01ffee), which rebuilt release 1.0 and then made and signed off the change.
-The release commit carries this record and the README row, and is tagged
-``v1.1``.
+The release commit (5ea7a9f) carries this record and the README row. The
+repository carries no tags; the release is named by its commit.
 
 Verdict of so-07 for the change: **SIGNOFF OPEN lippe_irt_eco1: 30 passed;
 open: routing**. No check failed. The one open item is
@@ -22,7 +22,7 @@ Inputs unchanged since the design commit
 Between a01ffee and the release commit no input of the layout, the change or
 the sign-off changed::
 
-    $ git diff --stat a01ffee v1.1 -- rtl constraints flow tools signoff tb design.json scripts Makefile model eco tests
+    $ git diff --stat a01ffee 5ea7a9f -- rtl constraints flow tools signoff tb design.json scripts Makefile model eco tests
 
 prints nothing. The commits since a01ffee change the README, ``doc/`` (the
 picture of the change) and ``runs/``.

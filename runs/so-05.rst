@@ -1,8 +1,7 @@
 so-05: release 1.0 rebuilt from its release commit
 ==================================================
 
-so-05 is ``make signoff`` in a fresh clone of the release commit 076ba4d (tag
-``v1.0``), with an empty ``build/`` linked outside the checkout, on a new
+so-05 is ``make signoff`` in a fresh clone of the release commit 076ba4d, with an empty ``build/`` linked outside the checkout, on a new
 machine. It rebuilt synthesis and every layout stage and signed off the
 result. It took 123 minutes, against 58 for so-04, because other runs shared
 the machine for most of it (the development runs of change 1 and a CI run);

@@ -56,7 +56,7 @@ counts came from a whole run. After so-06 the five rows were written by
 ``signoff run signoff/lippe_irt_eco1.toml --record --only
 constrained,exceptions,sdc`` on the same change (its DEF is byte for byte
 so-06's). No whole run has judged the completed file yet, so the change's
-sign-off stands at SIGNOFF FAIL on record, and release 1.1 is not tagged.
+sign-off stands at SIGNOFF FAIL on record, and release 1.1 was not made from it.
 
 Own checks on the change's views (``build/eco1/checks/logs``): scan shift
 4,004/4,004/4,004/4,003, BIST 41,131 cycles, reset X from cycle 256,
