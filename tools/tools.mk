@@ -20,6 +20,8 @@ SIM = poppy
 EQCHECK         = eqcheck
 EQCHECK_THREADS = 4
 EQCHECK_HOOK    = tools/eqcheck.sh
+# Files of the equivalence step that its stamp follows, under a name that the Makefile uses
+EQUIVALENCE_INPUTS = $(EQCHECK_HOOK)
 
 # Print the versions that go into the build stamps
 TOOL_VERSIONS = $(SYNTH) --version; $(EQCHECK) --version
