@@ -66,7 +66,7 @@ EQ_SCAN := $(if $(PLACED_NETLIST),scan,)
 equivalence: $(EQ_DIR)/pass
 
 $(EQ_DIR)/inputs.sha: $(EQ_NETLIST) FORCE
-	$(call content-stamp,$(RTL_FILES) $(EQ_NETLIST) $(EQCHECK_HOOK) tools/tools.mk,$(EQ_SCAN) $(shell $(TOOL_VERSIONS)))
+	$(call content-stamp,$(RTL_FILES) $(EQ_NETLIST) $(EQUIVALENCE_INPUTS) tools/tools.mk,$(EQ_SCAN) $(shell $(TOOL_VERSIONS)))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	@rm -f $@
