@@ -11,6 +11,8 @@ PNR_ARGS = -threads 8 -exit
 # Procedures that open a trial and take it back, for layout scripts that try an edit
 PNR_TRIAL_HOOK = tools/layout_trial.tcl
 VIEWER   = openroad
+# Reads the global route overflow from the stage logs
+ROUTE_OVERFLOW_HOOK = tools/route_overflow.py
 PYTHON   = python3
 
 # Simulation
