@@ -32,7 +32,7 @@ layout_from_8_placed := $(LAYOUT_BUILD)/7_spares.def
 # Hand the placed design to equivalence checking, early sign-off and CI
 PLACED_NETLIST := $(LAYOUT_BUILD)/8_placed.v
 PLACED_DEF := $(LAYOUT_BUILD)/8_placed.def
-CI_LAYOUT_STEPS := layout
+CI_LAYOUT_STEPS := layout layout-check-fails
 
 .PHONY: floorplan place layout layout-check layout-check-fails layout-clean FORCE
 
@@ -72,11 +72,16 @@ $(LAYOUT_BUILD)/lippe_irt_placed_small.png: $(LAYOUT_BUILD)/lippe_irt_placed.png
 layout-check: $(LAYOUT_BUILD)/8_placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
 
-# Show that the check fails on a macro turned by 90 degrees
+# Show that the check fails on a macro turned by 90 degrees, and on a die drawn 30.24 um wider than the outline
 layout-check-fails: $(LAYOUT_BUILD)/8_placed.def
 	sed '0,/u_fbank0.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( \([0-9]*\) \([0-9]*\) ) N ;/s//u_fbank0.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( \1 \2 ) E ;/' \
 	  $< > $(LAYOUT_BUILD)/rotated_macro.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_BUILD)/rotated_macro.def --settings flow/settings.tcl
+	awk '$$1 == "DIEAREA" { $$7 += 30240 } { print }' $< > $(LAYOUT_BUILD)/wide_die.def
+	! cmp -s $< $(LAYOUT_BUILD)/wide_die.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_BUILD)/wide_die.def --settings flow/settings.tcl \
+	  > $(LAYOUT_BUILD)/wide_die.log
+	grep 'FAIL  die ' $(LAYOUT_BUILD)/wide_die.log
 
 layout-clean:
 	rm -rf $(LAYOUT_BUILD)

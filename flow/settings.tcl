@@ -30,14 +30,21 @@ set derate_late 1.05
 set setup_uncertainty 0.3
 
 # Floorplan
-# The core is square and sized so that the synthesized cells and the SRAMs fill 53% of it.
-# Its side is a multiple of 30.24 um, the least common multiple of the site width (0.48 um)
-# and the row height (3.78 um), so that rows and sites end exactly on the core edge.
-set core_utilization 0.53
+# The outline is given as a core width and height, each a multiple of 30.24 um, the least common
+# multiple of the site width (0.48 um) and the row height (3.78 um), so that rows and sites end
+# exactly on the core edge. The specification's floorplan section derives it and gives the outlines
+# that were tried below it: with release 1.0's width of 2,268.00 um every core height from 1,814.40 um
+# (a die of 7,604,629 um2, 85% of release 1.0's) to 2,177.28 um left global routing over the adjusted
+# capacity, so release 2.0 keeps release 1.0's square core.
 set core_step 30.24
+# The floorplan stops on a die above this area (the specification's ceiling)
+set die_area_max 8962600
 
-# Outline fixed at RTL freeze: core 2,268.00 um (75 x 30.24 um), die 2,993.76 um square
-set core_side_fixed 2268.00
+# Outline: core 2,268.00 um square (75 x 30.24 um), die 2,993.76 um square (8,962,599 um2)
+set core_width_fixed 2268.00
+set core_height_fixed 2268.00
+# The synthesized cells and the SRAMs may fill at most this share of the core when it is drawn
+set core_utilization_max 0.53
 set site CoreSite
 
 # Pad ring depth from the die edge: seal ring 70 um, bond pad 70 um, pad cell 180 um, then

@@ -136,8 +136,16 @@ def main():
     core = (min(r[0] for r in design["rows"]) / dbu, min(r[1] for r in design["rows"]) / dbu,
             max(r[2] for r in design["rows"]) / dbu, max(r[1] for r in design["rows"]) / dbu + 3.78)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
-    check(abs(die[2] - die[3]) < 0.01 and abs(core_width - core_height) < 0.01,
-          f"die {die[2]:.2f} x {die[3]:.2f} um and core {core_width:.2f} x {core_height:.2f} um are square")
+    want_width, want_height = float(settings["core_width_fixed"]), float(settings["core_height_fixed"])
+    check(abs(core_width - want_width) < 0.01 and abs(core_height - want_height) < 0.01,
+          f"core {core_width:.2f} x {core_height:.2f} um is the outline's {want_width:.2f} x {want_height:.2f} um")
+    offset = sum(float(settings[k]) for k in ("seal_ring_offset", "bond_pad_size", "pad_depth", "ring_channel"))
+    check(abs(core[0] - offset) < 0.01 and abs(core[1] - offset) < 0.01
+          and abs(die[2] - core[2] - offset) < 0.01 and abs(die[3] - core[3] - offset) < 0.01,
+          f"core stands {offset:.2f} um inside the die on every side")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    check(die_area <= float(settings["die_area_max"]),
+          f"die {die[2]:.2f} x {die[3]:.2f} um is {die_area:.0f} um2, at most {float(settings['die_area_max']):.0f}")
 
     # Utilization
     macros = [n for n, c in comps.items() if lefs[c[0]]["class"] == "BLOCK"]
@@ -145,7 +153,6 @@ def main():
     cell_area = sum(lefs[comps[n][0]]["size"][0] * lefs[comps[n][0]]["size"][1] for n in cells)
     macro_area = sum(lefs[comps[n][0]]["size"][0] * lefs[comps[n][0]]["size"][1] for n in macros)
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    check(float(settings["core_utilization"]) == 0.53, f"starting utilization setting {settings['core_utilization']} is 0.53")
     check(utilization <= float(settings["place_utilization_max"]),
           f"placed utilization {100 * utilization:.1f}% is at most {100 * float(settings['place_utilization_max']):.0f}%")
 
