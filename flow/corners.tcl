@@ -31,12 +31,14 @@ set hold_margin 0.1
 # so repair on global routes aims 50 ps further.
 set route_hold_margin 0.15
 # Paths into the read-back capture registers are repaired in a stage of their own at the slow corner,
-# to 0.35 ns. The functional reset's release at those registers must move about 5.4 ns at the slow
-# corner and 2.3 ns at the fast one, which a repair sized at the slow corner leaves 10 ps short at the
-# fast one. A chain of eight delay cells gives it 5.8 and 2.6 ns.
+# to 0.35 ns. The functional reset's release at those registers must come after the capture clock,
+# which arrives about 3.5 ns after core_clk there. A fixed chain of eight delay cells (5.8 ns) once
+# gave that on top of the reset tree, and left the recovery check 0.31 ns. The chain now takes one
+# delay cell (about 0.72 ns at the slow corner) for each part of the removal check's miss, and none
+# where the reset tree already meets it.
 set reference_hold_margin 0.35
 set reset_delay_cell sg13g2_dlygate4sd3_1
-set reset_delay_stages 8
+set reset_delay_stage_ns 0.72
 
 # Decap
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
@@ -215,3 +217,4 @@ proc extract_for_timing {spef} {
   write_spef $spef
   read_spef $spef
 }
+

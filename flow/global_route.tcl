@@ -23,7 +23,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
-global_route
+global_route -verbose
 estimate_parasitics -global_routing
 log_slack "repaired on global routes"
 

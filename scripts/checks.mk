@@ -34,7 +34,7 @@ CHECK_CLOCK_REPORT := $(CHECKS_BUILD)/clock/report.txt
 # Pin sides have no check here, because scripts/check_floorplan.py already holds every pad to its side
 # and its place in the pad ring.
 CHECKS := check-scan-shift check-bist-netlist check-reset-x check-insertion-delay check-port-skew \
-  check-em check-decap-share check-spares check-signal-layers
+  check-em check-decap-share check-spares check-signal-layers check-route-overflow
 
 .PHONY: checks checks-fail $(CHECKS)
 
@@ -83,6 +83,11 @@ check-spares:
 # Signal wires on Metal1 to Metal5, which the sign-off command cannot tell from the ports' bond pads
 check-signal-layers:
 	$(PYTHON) scripts/check_floorplan.py --routed --def $(CHECK_DEF) --settings flow/settings.tcl
+
+# Global route overflow of the global-route and reference stages, each of which routes twice
+ROUTE_LOGS := $(LAYOUT_BUILD)/logs/11_global_route.log:2 $(LAYOUT_BUILD)/logs/12_reference.log:2
+check-route-overflow:
+	$(PYTHON) $(ROUTE_OVERFLOW_HOOK) $(addprefix --log ,$(ROUTE_LOGS))
 
 # Testbench runs on the RTL in four states
 # A run's plusargs are joined by commas here, and the log is named after them.
@@ -163,6 +168,9 @@ checks-fail:
 	@sed -f tests/cases/signal_layers_bad.sed $(CHECK_DEF) > $(CHECKS_BUILD)/bad/signal_layers.def
 	@$(call expect-failure,signal_layers,$(PYTHON) scripts/check_floorplan.py --routed \
 	  --def $(CHECKS_BUILD)/bad/signal_layers.def --settings flow/settings.tcl,FAIL  signal wires only on Metal1 to Metal5)
+	@sed -f tests/cases/route_overflow_bad.sed $(LAYOUT_BUILD)/logs/11_global_route.log > $(CHECKS_BUILD)/bad/11_global_route.log
+	@$(call expect-failure,route_overflow,$(PYTHON) $(ROUTE_OVERFLOW_HOOK) --log $(CHECKS_BUILD)/bad/11_global_route.log:2,\
+	  global route 2 ends with 7 tracks of overflow)
 	@$(MAKE) --no-print-directory race-fail
 	@echo "checks-fail: every check failed on its bad input"
 
