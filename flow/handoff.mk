@@ -6,20 +6,21 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 RUN ?=
 
-# Kit extraction rules, one file for each RC corner
-HANDOFF_RC_RULES_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-HANDOFF_RC_CORNERS := max nom min
+# Parasitics as the sign-off timed the design: its own extraction of this database at each corner
+SIGNOFF_OUT ?= build/signoff/lippe_irt
+HANDOFF_SPEF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 # What the back end has written, copied as it is
 HANDOFF_DEF := $(HANDOFF_LAYOUT)/final.def
 HANDOFF_COPIES := lippe_irt.gds:final.gds lippe_irt.v:final.v lippe_irt.lef:views/lippe_irt.lef \
   lippe_irt_slow.lib:views/lippe_irt_slow.lib lippe_irt_fast.lib:views/lippe_irt_fast.lib \
   lippe_irt_func.sdc:views/lippe_irt_func.sdc
+HANDOFF_SPEF_SOURCES := $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
 HANDOFF_INPUTS := $(HANDOFF_DEF) $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF_LAYOUT)/$(word 2,$(subst :, ,$(copy)))) \
-  $(foreach corner,$(HANDOFF_RC_CORNERS),$(HANDOFF_RC_RULES_DIR)/ihp-sg13g2.$(corner).magic.rules)
+  $(SIGNOFF_OUT)/layout/final.def $(HANDOFF_SPEF_SOURCES)
 
 # What the hand-off adds from the final DEF
-HANDOFF_MADE := lippe_irt_pg.v $(foreach corner,$(HANDOFF_RC_CORNERS),lippe_irt_rc$(corner).spef) \
+HANDOFF_MADE := lippe_irt_pg.v $(foreach corner,$(HANDOFF_SPEF_CORNERS),lippe_irt_$(word 1,$(subst :, ,$(corner))).spef) \
   lippe_irt_shift.sdc lippe_irt_bist.sdc lippe_irt_pads.csv
 HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF_DIR)/$(word 1,$(subst :, ,$(copy)))) \
   $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MADE))
@@ -27,7 +28,6 @@ HANDOFF_STAMP := $(HANDOFF_WORK)/inputs.sha
 HANDOFF_SCRIPT := flow/handoff_views.tcl $(BACKEND_COMMON) $(LAYOUT_COMMON)
 
 # Sign-off checklist inputs
-SIGNOFF_OUT ?= build/signoff/lippe_irt
 CHECK_LOGS ?= $(CHECKS_BUILD)/logs
 
 .PHONY: handoff handoff-clean pad-list signoff-checklist checks-log
@@ -41,7 +41,9 @@ $(HANDOFF_STAMP): FORCE
 	@test -n "$(RUN)" || { echo "handoff: set RUN to the run that made $(HANDOFF_DEF)"; exit 1; }
 	@missing=""; for file in $(HANDOFF_INPUTS); do test -s $$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing$$missing"; \
-	  echo "handoff: the back end writes the database and views (make backend); the hand-off only copies them"; exit 1; fi
+	  echo "handoff: the back end writes the database and views (make backend), and the sign-off run its parasitics; the hand-off only copies them"; exit 1; fi
+	@cmp -s $(HANDOFF_DEF) $(SIGNOFF_OUT)/layout/final.def || \
+	  { echo "handoff: $(SIGNOFF_OUT) timed another database than $(HANDOFF_DEF)"; exit 1; }
 	$(call content-stamp,$(HANDOFF_INPUTS),$(HANDOFF_LAYOUT))
 
 # Copy the GDS, netlist, LEF, Liberty and func constraints
@@ -65,9 +67,13 @@ endef
 $(HANDOFF_DIR)/lippe_irt_pg.v: $(HANDOFF_STAMP) $(HANDOFF_SCRIPT)
 	$(call handoff-session,netlist,,netlist)
 
-# Routed wires at each RC corner of the kit
-$(HANDOFF_DIR)/lippe_irt_rc%.spef: $(HANDOFF_STAMP) $(HANDOFF_SCRIPT)
-	$(call handoff-session,spef,HANDOFF_RC_CORNER=$* HANDOFF_RC_RULES=$(HANDOFF_RC_RULES_DIR)/ihp-sg13g2.$*.magic.rules,spef_$*)
+# Routed wires at each corner, the sign-off's own extraction of the same database
+define handoff-spef
+$(HANDOFF_DIR)/lippe_irt_$(1).spef: $(HANDOFF_STAMP)
+	@mkdir -p $$(@D)
+	cp $(SIGNOFF_OUT)/parasitics/$(2).spef $$@
+endef
+$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(eval $(call handoff-spef,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))))
 
 # Constraints of the test modes, written as the views' func constraints are
 $(HANDOFF_DIR)/lippe_irt_shift.sdc $(HANDOFF_DIR)/lippe_irt_bist.sdc: $(HANDOFF_DIR)/lippe_irt_%.sdc: \
@@ -83,7 +89,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) FORCE
 	@{ echo "# Lippe-IRT hand-off"; echo "# run $(RUN)"; \
 	  echo "# commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ', with local changes')"; \
 	  echo "# database $(abspath $(HANDOFF_DEF)) $$(sha256sum $(HANDOFF_DEF) | cut -c1-64)"; \
-	  $(foreach corner,$(HANDOFF_RC_CORNERS),echo "# RC $(corner) $(HANDOFF_RC_RULES_DIR)/ihp-sg13g2.$(corner).magic.rules";) \
+	  echo "# parasitics from the sign-off output $(abspath $(SIGNOFF_OUT)), which timed the same database"; \
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)); } > $@.new
 	@mv $@.new $@
 	@echo "handoff: wrote $@"

@@ -18,14 +18,6 @@ if {$step eq "netlist"} {
   set physical_cells [list $bond_pad $pad_corner {*}$pad_fillers {*}$fill_cells {*}$decap_cells]
   write_verilog -include_pwr_gnd -remove_cells $physical_cells $handoff_dir/lippe_irt_pg.v
   log_step "wrote $handoff_dir/lippe_irt_pg.v"
-} elseif {$step eq "spef"} {
-  # Extract the routed wires with the kit's rules of one RC corner
-  set rc_corner $::env(HANDOFF_RC_CORNER)
-  set rules $::env(HANDOFF_RC_RULES)
-  define_process_corner -ext_model_index 0 $rc_corner
-  extract_parasitics -ext_model_file $rules
-  write_spef $handoff_dir/lippe_irt_rc$rc_corner.spef
-  log_step "wrote $handoff_dir/lippe_irt_rc$rc_corner.spef from [file tail $rules]"
 } elseif {$step eq "sdc"} {
   # Write one mode's constraints as the back end writes those of func for the views
   # The forwarded references' source latency comes from the extracted wires, so the
