@@ -759,6 +759,85 @@ views. A case that none of these covers is marked open.
      - The change's sign-off: equivalence, timing in every mode at both
        corners, DRC and LVS.
 
+Release 2.0 floorplan at 85% of the die
+---------------------------------------
+
+The outline of 2,268.00 x 1,814.40 um of core and 2,993.76 x 2,540.16 um of
+die (specification, "Die and core size") was worked through once before it
+was built, against the plan's rules and release 1.0's route history. The rows
+give what was found and which run judged it. The outline was built in gr-03,
+failed its global route, and release 2.0 keeps release 1.0's square outline;
+a row whose check lay beyond global routing was judged on that square layout
+in the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - R53
+     - Pads per side. The west and east pad rows shrink to 1,900.16 um for 22
+       pads of 80 um, 6.4 um of filler between neighbours against 24 um
+       before; north and south keep 2,273.76 um for 13 and 19 pads.
+     - medium
+     - No change to pad order, sides and supply spread. The smallest pad
+       filler is 1 um wide, so a gap need not be filled to the last 0.4 um,
+       which the DRC deck would judge at the pad ring.
+     - gr-03: the pad ring stage placed all 76 pads and their fillers. DRC
+       was not run at the outline, which stopped at global routing.
+   * - R54
+     - Macro places and channels. The stack of banks, schedule and descriptor
+       SRAMs and the 60 um edge channels take 1,103.04 um of the 1,814.40 um,
+       so the north and south channels and the centre band share 711 um, and
+       the band falls from 865 um to 381 um. The horizontal capacity across
+       each macro column's inner edge falls by about a quarter.
+     - high
+     - The north channel, whose crossing with the centre channel overflowed
+       first, goes to 180 um; the rest keeps its rule.
+     - gr-03: 155 gcell edges over the adjusted capacity with 150 um, 16 and
+       22 with 180 um. Not closed.
+   * - R55
+     - The centre channel and macro corners where global routing overflowed
+       in gr-01 and gr-02. Their remedies (no rows in the centre channel
+       beside the schedule and descriptor SRAMs, thinned inner corners,
+       narrow via stacks) were sized for a band of 865 um.
+     - high
+     - Kept, and tried with the rows restored, the descriptor SRAMs moved,
+       the channel crossings thinned and the crossbar gates padded.
+     - gr-03: overflow at the mouths of the rowless channel beside the
+       descriptor SRAMs in every trial, 7 to 240 edges. Not closed.
+   * - R56
+     - Grid and IR. The core ring and the TopMetal straps shorten with the
+       core, the strap pitch stays 75.6 um and the workload's power is the
+       same, so the drop should not rise; the pads' supply count stays six
+       VDD and six VSS.
+     - low
+     - No change.
+     - Not judged at the outline, which stopped at global routing. The
+       release keeps the square grid, judged by the release run's ir check.
+   * - R57
+     - Free area. At 65.4% starting utilization, the tree, repair and scan
+       take the placed share to about 74%, and the free row area must still
+       take 60% decap, the spare groups and fill. The placement's density
+       zones at the macro corners kept decap out of their rows: 45.4% decap.
+     - medium
+     - The decap stage removes the zones after placement and fills the gaps
+       left; kept for every outline.
+     - gr-03: 62.0% decap at the 85% outline; the release run's decap check
+       on the square layout.
+   * - R58
+     - The RMII transmit window, about 0.5 ns each side at the slow corner,
+       with the pads closer to the core. The transmit registers, dividers and
+       their delay cells stand in front of their pads whatever the die, so
+       the window should move only with the reference pad's load.
+     - medium
+     - No change.
+     - Not judged at the outline. The release run's routed timing of the
+       transmit pins, in its record.
+
 Protocol models
 ---------------
 

@@ -1133,6 +1133,63 @@ macro column and channel keeps its rule (160 um strips, 60 um edge channels,
 150 um north and south channels), and the centre band and centre channel grow
 by the 30.24 um difference.
 
+Release 2.0: an outline at 85% of the die
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 was to carry release 1.1's function on a die of at most
+7,618,000 um2, 85% of release 1.0's 8,962,599 um2. The release synthesis has
+59,569 cells, 1,237,626 um2 of standard cells and 1,454,966 um2 of SRAM,
+2,692,592 um2 in all, and the outline follows from four bounds:
+
+- The pad-limited side. West and east hold 22 pads of 80 um, 1,760 um, so a
+  side of the die needs at least 1,760 + 2 x 320 = 2,400 um.
+- The macro columns. Two columns of 784.48 um SRAMs, each with its 160 um
+  strip, and a centre channel of 349 um (pl-03's, on the smallest core
+  tried) need a core of at least 2,237.76 um across. Release
+  1.0's 2,268.00 um is kept, with its centre channel of 379 um.
+- The macro stack. Bank, channel, schedule SRAM, centre band, descriptor SRAM,
+  channel and bank, with the 60 um edge channels, take 1,103.04 um of SRAM and
+  edge channels plus the north and south channels and the band.
+- The die goal. With 2 x 362.88 um of pad ring, a core of 2,268.00 um across
+  can be at most 7,618,000 / 2,993.76 - 725.76 = 1,818.8 um high, so
+  1,814.40 um (60 x 30.24 um). The die is then 2,993.76 x 2,540.16 um,
+  7,604,629 um2, and the starting utilization 65.4%.
+
+At 1,814.40 um the centre band between the schedule and descriptor SRAMs is
+381 um high instead of 865 um. Release 1.0's route history bears on it: the
+first global route of the square core (gr-01) overflowed 198 tracks in the
+centre channel beside the SRAMs until the channel lost its rows there and the
+inner macro corners were thinned, and the last track (gr-02) went only once
+the grid's via stacks were narrowed. Release 1.0 thus routed with no overflow
+but with little room, at 52.3% starting and 59% placed utilization; its free
+row area then took 62% to 64% decap, 100 spare groups and fill.
+
+The SRAMs block Metal2 to Metal4, so every horizontal wire between the centre
+and a macro column crosses the column's inner edge in the channels and the
+band on Metal3 and Metal5, or over the SRAMs on Metal5 alone. The macros fill
+983 um of each column's height whatever the outline, so the free height at
+that edge falls from 1,285 um to 831 um, and the horizontal capacity across it
+from about 5,900 to about 4,400 tracks, for the same netlist and the same
+demand. Run gr-03 built the outline and found it so: 155 gcell edges over the
+adjusted capacity with release 1.0's channels, 16 and then 22 with a north
+channel of 180 um, at the mouths of the rowless centre channel and in the
+band west of ``u_sched1``. Detailed routing of that layout ended with no
+violation in 12 s, but the global route's overflow is the gate that the
+layout must pass before it, and no trial passed it: channel heights, the
+descriptor SRAMs' place, rows in the centre channel, density zones at the
+channel crossings, padding of the read crossbar's gates, annealing,
+routability-driven placement on the same capacity cuts, and spreading around
+each edge over all moved the crowd and left 7 to 240 edges over. Taller cores
+at the same width (86.9%, 91.9%, 94.9% and 97.0% of release 1.0's die) still
+left 2 to 23 edges over; only release 1.0's square core routed with none.
+
+Release 2.0 therefore keeps release 1.0's outline, core 2,268.00 um and die
+2,993.76 um square, 8,962,599 um2, and the die goal stands in the pending
+list with its best figure, 7,604,629 um2 laid out with 16 edges over the
+adjusted capacity. A smaller die needs a floorplan in which the column edges
+are not the only way across, such as SRAMs split over more, shorter columns,
+which is a change of the plan's macro rules rather than of the outline.
+
 Pad ring
 ~~~~~~~~
 
