@@ -81,7 +81,7 @@ early: $(EARLY_INPUT)
 
 # Design description, testbench, coverage and mutants on the RTL
 signoff-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-design -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-design -j 8
 
 # Checks of every landing, in order
 CI_STEPS ?= signoff-design bench-4state synth $(CI_LAYOUT_STEPS) equivalence early
@@ -94,8 +94,10 @@ ci:
 
 # Whole sign-off of the final layout, which the layout names as SIGNOFF_INPUTS
 # The project's checks keep their logs for the sign-off checklist, and each is shown to fail on its bad input.
+# A release run that moves the main figures writes them to runs/signoff.csv: make signoff SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
 signoff: $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) -j 8; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory checks-log; \
 	if grep -L '^exit 0$$' $(CHECKS_BUILD)/logs/*.log | grep -q .; then echo "checks: failed:"; grep -L '^exit 0$$' $(CHECKS_BUILD)/logs/*.log; status=1; \
 	else echo "checks: all passed"; fi; \
