@@ -230,3 +230,21 @@ rtl. Hold at placement is before the clock tree and before hold repair.
      - DRC 3 of 3, LVS 25 of 25 for both; record 18 of 18 for both
      - 59,389 synthesized (release), 59,541 (patched copy); change: 0 cells added or moved, 118 nets rerouted
      - `so-07 <so-07.rst>`_
+   * - gr-03
+     - outlines below release 1.0's square core, through the global-route stage (85% die and taller cores, 20 trials)
+     - +0.417 after repair (85% die, layout estimate)
+     - 0
+     - +0.101 (85% die, layout estimate)
+     - 16 / 22 edges over at 85%; 2 to 240 in the other trials; 0 / 0 only on the square core
+     - 0 router violations on the one 85% layout routed in detail
+     - 59,569 synthesized; die 7,604,629 um2 at 85%
+     - `gr-03 <gr-03.rst>`_
+   * - so-try
+     - release 2.0 candidate, square core, development sign-off (slack, electrical, clocks) on the main build
+     - +0.592 (sign-off slack)
+     - 0
+     - +0.056 (sign-off slack)
+     - 0 / 0 at global route, 0 / 0 in the reference stage
+     - 
+     - 59,569 synthesized
+     - `gr-03 <gr-03.rst>`_
