@@ -148,41 +148,41 @@ Route each port's reference and its transmit and receive lines as one group,
 and keep the reference's flight to the PHY short, because it counts against
 the 13 ns of receive data.
 
-The budget of the new reference scheme is entered below from the release run.
-Until then each figure reads "open"; use no figure of earlier runs, which read
-the reference back through a bidirectional pad.
+The budget of the reference scheme below is entered from the sign-off of
+release 2.0, run so-08, in ``func`` (``bist`` gives the same figures). Each
+slack is the margin to the constraint named in the row; no figure of runs
+before so-04 applies, since those read the reference back through a
+bidirectional pad.
 
-.. list-table:: RMII budget at the pins, release run (entered from its sign-off)
+.. list-table:: RMII budget at the pins, release 2.0 (run so-08, sign-off timing)
    :header-rows: 1
 
    * - Figure
      - Slow corner
+     - Typical corner
      - Fast corner
-     - Run
-   * - Reference edge at the pin after the ``clk`` edge, into 10 pF
-     - open
-     - open
-     - open
    * - Receive setup slack at the capture register, input delay 13 ns
-     - open
-     - open
-     - open
+     - +2.709 ns
+     - +3.978 ns
+     - +4.562 ns
    * - Receive hold slack at the capture register, input delay 2 ns
-     - open
-     - open
-     - open
+     - +3.892 ns
+     - +3.140 ns
+     - +2.869 ns
    * - Receive hand-over from ``pN_rx_clk`` to ``core_clk``, setup and hold
-     - open
-     - open
-     - open
-   * - Transmit data change after the reference edge, earliest and latest
-     - open
-     - open
-     - open
-   * - Cycle-sync change after the ``p0_ref_clk`` edge, earliest and latest
-     - open
-     - open
-     - open
+     - +12.600 ns, +4.665 ns
+     - +15.328 ns, +2.877 ns
+     - +16.859 ns, +1.887 ns
+   * - Transmit data change after the reference edge at the pins, in the
+       PHY's window of 2 ns to 7 ns: earliest and latest
+     - 2.482 ns and 6.300 ns (margins +0.482 and +0.700)
+     - 3.023 ns and 6.395 ns (+1.023 and +0.605)
+     - 3.341 ns and 6.408 ns (+1.341 and +0.592)
+   * - Cycle-sync change after the ``p0_ref_clk`` edge, within 0 ns to
+       12 ns: earliest and latest
+     - 2.253 ns and 6.375 ns
+     - 2.884 ns and 6.354 ns
+     - 3.248 ns and 6.332 ns
 
 SPI host
 --------
@@ -286,7 +286,8 @@ pins and strobes outputs 8 ns before the next edge. The chain lengths change
 with the reference scheme, so take them from the scan chain report of the
 release database. Make capture patterns from the netlist of the release you
 test: release 1.1 keeps the chains of release 1.0, but the lowest bit of each
-event counter captures differently where a clear meets a count.
+event counter captures differently where a clear meets a count, and release
+2.0 is laid out afresh, so its chains and their order are its own.
 
 In normal operation tie ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and
 ``bist_en`` low, and leave ``scan_out[3:0]``, ``bist_done`` and ``bist_fail``
@@ -300,9 +301,9 @@ Known limits of behaviour
   (Lippe-IRT interface, section "Register map").
 - A read of a counter followed by a clear removes every count made between
   the read and the clear. With back-to-back transfers at 20 MHz that window is
-  about 5.3 us (530 core cycles), longer at a slower SCK. Release 1.1 keeps the
-  count of the clear's own cycle, which release 1.0 lost; no register tells
-  the two releases apart, and software need not, since they differ by that one
+  about 5.3 us (530 core cycles), longer at a slower SCK. Releases 1.1 and 2.0
+  keep the count of the clear's own cycle, which release 1.0 lost; no register
+  tells the releases apart, and software need not, since they differ by that one
   cycle (Lippe-IRT interface, section "Where requests meet").
 - A host write to a schedule entry that the schedule engine reads in the same
   cycle waits up to 2 cycles, and the engine reads the old entry.

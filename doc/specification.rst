@@ -788,12 +788,15 @@ from extracted wires.
    * - Margin
      - Derived, slow / fast
      - Measured in rt-01, slow / fast
+     - Sign-off of release 2.0 (so-08), slow / fast
    * - Setup, latest change
      - 0.75 / 0.52
      - 0.58 / 0.55
+     - 0.700 / 0.592
    * - Hold, earliest change
      - 0.56 / 1.33
      - 0.19 / 1.22
+     - 0.482 / 1.341
 
 Cycle-sync outputs
 ~~~~~~~~~~~~~~~~~~
@@ -1048,34 +1051,35 @@ Final budget figures
      - Measured, with its run
    * - RMII receive capture
      - setup slack 5.55 ns, hold slack 1.64 ns (slow)
-     - not measured yet
+     - setup slack +2.709 ns (slow), hold slack +2.869 ns (fast), so-08
    * - RMII hand-over to ``core_clk``
      - setup slack 1.72 ns at the 10 ns relation (slow), hold 2.85 ns (fast)
-     - not measured yet
+     - setup slack +12.600 ns at the 20 ns relation (slow), hold +1.887 ns
+       (fast), so-08
    * - RMII transmit change after the reference edge
      - 2.61 ns to 6.18 ns, within 2.05 ns to 6.70 ns
-     - margins 0.58 ns setup and 0.19 ns hold (slow), 0.55 ns and 1.22 ns
-       (fast), rt-01
+     - 2.48 ns to 6.41 ns over the three corners: margins +0.700 ns setup
+       and +0.482 ns hold (slow), +0.592 ns and +1.341 ns (fast), so-08
    * - Cycle-sync change after the reference edge
      - 2.73 ns to 6.73 ns, within 0.05 ns to 11.70 ns, falling-edge launch
-     - not measured yet
+     - 2.25 ns to 6.38 ns, within 0 ns to 12 ns, so-08
    * - SPI MOSI and ``spi_cs_n``
      - valid 2.5 ns before the SCK rise at the pins, setup slack 1.51 ns
-     - MOSI setup slack 0.15 ns with ideal clocks, pl-03
+     - setup slack +1.589 ns (typical; +1.647 slow, +1.597 fast), so-08
    * - SPI MISO
      - changes 2.40 ns to 6.62 ns after the SCK rise at the pins
-     - not measured yet
+     - hold slack +2.061 ns (fast), setup slack +20.750 ns (slow), so-08
    * - SPI read fetch
      - acknowledged within 30 core cycles of the request (36 available)
      - reads of every memory window at every slot phase pass, testbench
        ``spi`` run
    * - SRAM read (1024x64)
      - setup slack 1.62 ns (slow)
-     - 1.60 ns with ideal clocks, pl-03
+     - +1.787 ns at ``u_sched0`` (slow), so-08
    * - SRAM input hold
      - about 0.7 ns (slow) and 0.3 ns (fast) of added delay
-     - worst hold slack of the design after repair +0.097 ns (slow) and
-       +0.045 ns (fast, at ``u_fbank1`` ``A_DIN``), rt-01
+     - worst hold slack at an SRAM pin +0.287 ns (slow) and +0.062 ns
+       (fast, at ``u_fbank2`` ``A_DIN[3]``), so-08
    * - Core clock insertion delay
      - 2.56 ns, at most 3.5 ns
      - 2.0 ns to 2.4 ns at the rising-edge registers, 3.18 ns at the
