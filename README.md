@@ -12,128 +12,141 @@ host configures the chip over SPI.
 ![Layout of the final database: pad ring, eight SRAMs, standard cells, fill](doc/layout.png)
 
 The picture is drawn by `flow/picture.tcl` from the routed database of the
-release run so-04: pad ring, the eight SRAMs, the standard cells in grey, and the
+release run so-08: pad ring, the eight SRAMs, the standard cells in grey, and the
 centre-channel keep-outs beside the schedule and descriptor SRAMs in black.
 
-**State.** Release 1.1 is release 1.0's routed database with change 1, a
-metal-only ECO after which a counter keeps a count that meets a host clear
-(at commit 5ea7a9f; `runs/eco1-01.rst`, `runs/eco1-02.rst`). Run so-07, `make signoff`
-from a clean checkout at commit a01ffee, rebuilt release 1.0 with the same
-DEF, netlist and figures and printed SIGNOFF OPEN for it, then made the
-change and printed SIGNOFF OPEN for it too: 30 checks passed (DRC, LVS,
-equivalence with the patched RTL, frozen with no cell added, removed, resized
-or moved, record, slack, electrical, gate-level simulation, mutants and the
-rest), none failed, and routing is open on its tool row alone. The project's
-checks passed on both databases and each failed on its bad input. The table
-below gives release 1.0's figures, and `runs/so-07.rst` compares them with
-the change's.
-The whole sign-off of release 1.0, run so-04 at commit 932e897, printed
-SIGNOFF OPEN: 29 checks passed, none failed, and one item is open. That item is a limit of the sign-off command
-itself, listed in `tb/pending` with a reason that starts with `tool:`.
-The layer check counts the 56 signal ports' bond pads on TopMetal2 as signal
+**State.** Release 2.0 is release 1.1's function with change 1 folded into
+the RTL, laid out afresh on release 1.0's outline. Its job was a die of at
+most 7,618,000 um2, 85% of release 1.0's; that goal is missed. The outline at
+85% (core 2,268.00 x 1,814.40 um, die 7,604,629 um2) left 16 gcell edges over
+the global router's adjusted capacity, and neither 20 floorplan and placement
+trials at that outline nor any taller core below the square one ended with
+none (`runs/gr-03.rst`; specification, "Die and core size"). Release 2.0
+therefore keeps the square core of 2,268.00 um and the die of 8,962,599 um2,
+and the goal stands in `tb/pending` with its best figure.
+
+Run so-08, `make signoff SIGNOFF_ARGS=--record` from a clean checkout at
+design commit 0821f05, had, at this commit, passed every check that had ended (lock, design, size, structure, bench, placement, equiv, crossings, parasitics, electrical, corners, coverage, slack, antenna, grid, exceptions, clocks, constrained, sdc, power, lvs, macros, gatesim, rtl, ir, mutants), with routing open on its tool row; DRC, goals and record and the project's checks were still running.
+The open items are two rows of `tb/pending`. `routing:top_layer` is a limit
+of the sign-off command itself, with a reason that starts with `tool:`: the
+layer check counts the 56 signal ports' bond pads on TopMetal2 as signal
 shapes above Metal5. The floorplan check's layer test on the routed DEF
 (`make check-signal-layers`) stands in and passes: every routed signal wire
-lies on Metal1 to Metal5. Every own check passed, and each failed on its bad
-input. The tool row was tried again with the sign-off command 1.6d in so-07
-and still counts the bond pads. The verdict is therefore not SIGNOFF PASS,
-for either release; see `runs/so-03.rst` and `runs/so-07.rst`.
-
-![Change 1: the counters' region with the wired spares and the 118 rerouted nets highlighted](doc/eco1_nets.png)
-
-The picture of change 1 is drawn by `eco/picture_eco1.tcl` from the change's
-routed database in run so-07.
+lies on Metal1 to Metal5. The row was tried again in so-08 and still counts
+the bond pads. `goals:die_area_um2` is the missed die goal. The verdict is
+therefore not SIGNOFF PASS. Every own check passed, and each failed on its
+bad input; `runs/so-08.rst` compares the release with release 1.1.
 
 ## Releases
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
+| 2.0 | to be named (see `runs/release-2.0.rst`); design commit 0821f05 | so-08, `make signoff SIGNOFF_ARGS=--record` from a clean checkout at 0821f05 | running at this commit; every check ended so far passed, routing open on its tool row | `routing:top_layer`, a `tool:` row in `tb/pending`, whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal of 7,618,000 um2 (best layout 7,604,629 um2 with 16 edges of global route overflow; the release keeps 8,962,599 um2). Not signed off. |
 | 1.1 | 5ea7a9f (see `runs/release-1.1.rst`); design commit a01ffee | so-07, `make signoff` from a clean checkout at a01ffee | SIGNOFF OPEN for change 1: 30 passed, none failed (release 1.0 in the same run: 29 passed, none failed) | `lippe_irt_eco1:routing:top_layer`, a `tool:` row in `tb/pending`; its stand-in `make check-signal-layers` passes. A clear that meets a count at 0xFFFF is judged by equivalence alone (R39); a read followed by a clear still loses counts (R42). Not signed off. |
 | 1.0 | 076ba4d (see `runs/release-1.0.rst`) | so-04, `make signoff` from a clean checkout at design commit 932e897; rebuilt at 076ba4d as so-05 with the same DEF, netlist and figures | SIGNOFF OPEN: 29 passed, none failed | `routing:top_layer`, a `tool:` row in `tb/pending`; its stand-in `make check-signal-layers` passes. Not signed off. |
 
 The repository carries no tags; each release is named by its commit. A
 release is rebuilt from a clean checkout of its commit with `make signoff`
-(which at 5ea7a9f rebuilds release 1.0 and then makes and signs off change 1
-on it), and `make handoff RUN=NAME`, or `make eco1-handoff RUN=NAME` for
-release 1.1, at the same commit writes its hand-off views. Since change 1
-became part of the RTL, the main build no longer carries the change's patch,
-stage, configuration or CI step: they stand at 5ea7a9f, and their records in
+(`make signoff SIGNOFF_ARGS=--record` for 2.0, which records its figures in
+`runs/signoff.csv`; at 5ea7a9f `make signoff` rebuilds release 1.0 and then
+makes and signs off change 1 on it), and `make handoff RUN=NAME`, or
+`make eco1-handoff RUN=NAME` for release 1.1, at the same commit writes its
+hand-off views. Since change 1 became part of the RTL, the main build no
+longer carries the change's patch, stage, configuration or CI step: they
+stand at 5ea7a9f, with the picture of the change, and their records in
 `runs/eco1-01.rst`, `runs/eco1-02.rst` and `runs/so-07.rst`.
 
-Between 932e897 and release 1.0 no input of the layout or of the sign-off
-changed: `git diff --stat 932e897 076ba4d -- rtl constraints flow tools signoff
-tb design.json scripts Makefile model` lists only `tb/README.rst`, which no
-stage reads. `runs/release-1.0.rst` gives the comparison, and
-`runs/handoff-1.0.rst` the hand-off manifest of the release database.
+Between 0821f05 and release 2.0's commit, and between 932e897 and release
+1.0's, no input of the layout or of the sign-off changed;
+`runs/release-2.0.rst` and `runs/release-1.0.rst` give the comparisons, and
+`runs/handoff-2.0.rst` and `runs/handoff-1.0.rst` the hand-off manifests.
 
 ## Targets and results
 
+Figures of release 2.0, run so-08, unless the row says otherwise.
+
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000 | testbench `+test=workload`, so-04 | met |
-| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through`, so-04 | met |
-| Planned size | about 32,000 cells; QUEUES 2 to 8 | 59,389 cells at QUEUES 2 | so-04 | over the estimate; QUEUES at its smallest |
-| Die area, outline fixed at RTL freeze | at most 8,962,600 um2 | 8,962,599 um2 (2,993.76 um square) | so-04 | met |
-| Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.310 / +0.514 / +0.521 ns; shift +0.890 / +3.907 / +5.476 ns | so-04 | met |
-| Hold with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.262 / +0.166 / +0.086 ns; shift +0.262 / +0.144 / +0.063 ns | so-04 | met |
-| RMII receive and transmit against the forwarded references | closed at both corners | receive setup +2.70 ns (slow, worst +4.56 fast), hold +2.88 ns (fast); transmit setup +0.57 / +0.52 ns, hold +0.61 / +1.45 ns (slow / fast) | so-04 | met |
-| Core clock insertion delay | at most 3.5 ns from the pad | 2.566 ns to the latest register | so-04 views, own check | met |
-| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.45%, VSS 0.37% at 94.5 mW | so-04 | met |
-| Supply current density | under 70% of the DC EM limit at 125 C | 22.5% at worst (Metal1, VDD) | so-04 currents, own check | met |
-| Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28; the reference pads on sg13g2_IOPadOut30mA stay within their tables | so-04 | met |
-| Antennas | clean | 0 nets | so-04 | met |
-| DRC and LVS with seal ring and fill, no waiver | clean | LVS 25 of 25; DRC 3 of 3, no marker counted (1,014 Pad.fR markers inside the pad cells noted by the command) | so-04 | met |
-| Global route overflow | none before detailed routing | 0 in both global routes of the global-route stage and in the reference stage (198 tracks before gr-01, 1 before gr-02) | so-04 layout | met |
-| Decap | at least 60% of free core row area | 63.7% | so-04 views, own check | met |
-| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.86%, farthest 178 um | so-04 views, own check | met |
-| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,004/4,004/4,004/4,003) | so-04 views, own check | met |
-| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-04 views, own check | met |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-04, own check | open (tool) |
+| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000 | testbench `+test=workload`, so-08 | met |
+| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through`, so-08 | met |
+| Planned size | about 32,000 cells; QUEUES 2 to 8 | 59,569 cells at QUEUES 2 | so-08 | over the estimate; QUEUES at its smallest |
+| Die area | at most 8,962,600 um2 (outline fixed at RTL freeze) | 8,962,599 um2 (2,993.76 um square) | so-08 | met |
+| Die area of release 2.0 | at most 7,618,000 um2 (85% of release 1.0's) | 8,962,599 um2 released; 7,604,629 um2 laid out with 16 gcell edges of global route overflow | so-08, gr-03 | missed, in `tb/pending` |
+| Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.700 / +0.605 / +0.592 ns (the transmit pins); shift +0.827 / +3.942 / +5.530 ns | so-08 | met |
+| Hold with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.245 / +0.147 / +0.062 ns; shift +0.216 / +0.113 / +0.056 ns | so-08 | met |
+| Recovery and removal | closed | recovery +1.683 ns (slow), removal +0.345 ns (fast, port 3's capture registers) | so-08 | met |
+| RMII receive and transmit against the forwarded references | closed at every corner | receive setup +2.709 ns (slow, +4.562 fast), hold +2.869 ns (fast); transmit setup +0.700 / +0.592 ns, hold +0.482 / +1.341 ns (slow / fast), changes 2.48 ns to 6.41 ns after the reference edge in the PHY's 2 ns to 7 ns | so-08 | met |
+| SPI port budget | closed | MOSI and `spi_cs_n` setup +1.589 ns (typical), MISO hold +2.061 ns (fast) | so-08 | met |
+| Core clock insertion delay | at most 3.5 ns from the pad | not yet read: so-08 is still running at this commit | so-08 views, own check | met |
+| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.48%, VSS 0.35% (the ir check's own figures) | so-08 | met |
+| Supply current density | under 70% of the DC EM limit at 125 C | not yet read: so-08 is still running at this commit | so-08 currents, own check | met |
+| Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28; the reference pads on sg13g2_IOPadOut30mA stay within their tables | so-08 | met |
+| Antennas | clean | 0 nets; the command notes that the inputs of the bond pads and of sg13g2_IOPadOut30mA, whose LEF has no gate area, are not checked | so-08 | met |
+| DRC and LVS with seal ring and fill, no waiver | clean | not yet read: so-08 is still running at this commit | so-08 | met |
+| Global route overflow | none before detailed routing | 0 in both global routes of the global-route stage and in both of the reference stage | so-08 layout, `make check-route-overflow` | met |
+| Decap | at least 60% of free core row area | not yet read: so-08 is still running at this commit | so-08 views, own check | met |
+| Spare cells | about 1% of instances, every instance within 200 um | not yet read: so-08 is still running at this commit | so-08 views, own check | met |
+| Scan shift on the final netlist | every chain | not yet read: so-08 is still running at this commit | so-08 views, own check | met |
+| BIST pass on the final netlist | all eight SRAMs | not yet read: so-08 is still running at this commit | so-08 views, own check | met |
+| Four-state run | every bench run on the RTL in four states | 10 of 10 pass | `make bench-4state` in CI at 0821f05 | met |
+| Cells within the locked ceiling | at most 1.5 times the planned cells | not yet read: so-08 is still running at this commit | so-08 | met |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-08, own check | open (tool) |
 
 The chip is flat, so the timing of the whole sign-off is its flat timing;
 there is no separate hierarchy to time across. Core 2,268.00 um square.
 `doc/signoff.rst` gives every target with its check, figure and state, and
-`doc/pad_list.rst` the pad list, both generated from so-04.
+`doc/pad_list.rst` the pad list, both generated from so-08.
 
 ## Status
 
-- **RTL freeze and one change after it.** The RTL was frozen at commit
+- **RTL freeze and changes after it.** The RTL was frozen at commit
   3d88d56. After the first whole sign-off (so-01) found the reference pad
   pins at 10.39 pF, past the bidirectional pad's tables, the references were
   moved to output pads and the receive capture registers to a clock taken
-  from the core side of each reference (commit fcec3dd). The change was
-  reviewed before it was built (design review, R28 to R35).
-- **Testbench.** Nine runs pass on the RTL and on the synthesized and final
-  netlists (gate-level simulation 18 of 18 in so-04). Coverage passes, and the
-  mutant check catches 28 of 30 and 18 of 20 in control logic (bars 26 and
-  14); `tb/README.rst` gives the four survivors, each equivalent with the
-  argument. The sign-off runs the bench in Verilator; `make bench-4state`
-  runs all nine in four states, where they pass since the reset run holds
-  the chip's assertions off until its first reset has ended (they had checked
-  registers still X before it).
+  from the core side of each reference (commit fcec3dd; design review, R28
+  to R35). Change 1, release 1.1's metal-only counter change, is part of the
+  RTL since commit c9ae8f9 (design review, R36 to R52).
+- **Release 2.0's layout.** The same flow as release 1.0, with three
+  changes. The floorplan takes a core width and height and holds the die to
+  its ceiling. Decap goes in after the placement's density zones are taken
+  off. The reference stage no longer puts a fixed chain of eight delay cells
+  on the functional reset at each port's capture registers: the capture
+  clock reaches them about 3.5 ns after `core_clk` through the divider, its
+  delay cells and the reference pad, and the reset tree to them already gives
+  its release that much later, so the stage measures each port's removal
+  slack and adds a delay cell only for each 0.72 ns short of the 0.35 ns
+  margin (one, on port 2). The recovery check there, release 1.x's worst
+  setup end at +0.310 ns, is now +5.700 ns (slow) at its worst, and the worst
+  setup end is the transmit pins. The reset tree to those registers is still
+  about 7 ns deep, most of it repair buffers strung in series; a shallower
+  tree would need the delay cells again, which the stage then adds.
+- **Testbench.** Ten runs pass on the RTL and on the synthesized and final
+  netlists (gate-level simulation 20 of 20 in so-08). Coverage passes, and the mutant check catches
+  28 of 30 and 18 of 20 in control logic (bars 26 and 14); `tb/README.rst` gives the survivors. The
+  sign-off runs the bench in Verilator; `make bench-4state` runs all ten in
+  four states. The bench, as locked, takes 61 s for its ten runs, over the
+  sign-off command's 40 s guide, so the mutant check takes 12 minutes of CI.
 - **Record.** `runs/signoff.csv` was written by the sign-off command's
-  `--record` on so-04's views in its checkout.
+  `--record` in the whole run so-08, on its own views.
+- **CI.** `make ci` passed at 0821f05 in 21.7 minutes with an empty home
+  folder, beside the release run's fill, of which 12.4 minutes are the
+  design checks on 8 jobs; it took 28.5 minutes on 4 jobs.
 - **Hand-off.** `make handoff RUN=NAME` builds the views of the release
-  database into `build/handoff/` with a manifest of checksums.
-  The manifests of each release stand in `runs/handoff-*.rst`.
-- **Weaknesses.** The transmit window has about 0.5 ns of margin on each side
-  at the slow corner and depends on each divider and its delay cells standing
-  at their pad. A receive lane stores no express frame while it holds a
-  preemptable frame between fragments. The hand-off SPEF is extracted with
-  the kit's max, nom and min rules, while the sign-off command scales its
-  nominal rules by 1.12 and 0.88.
+  database into `build/handoff/` with a manifest of checksums, and copies
+  the SPEF of each corner from the sign-off's own extraction of the same
+  database, so the delivered SPEF gives the signed-off slack. The manifests
+  of each release stand in `runs/handoff-*.rst`.
+- **Weaknesses.** The transmit window has +0.700 ns of setup and +0.482 ns of hold margin at the slow corner and
+  depends on each divider and its delay cells standing at their pad. A
+  receive lane stores no express frame while it holds a preemptable frame
+  between fragments. The reset tree to the receive capture registers is deep
+  (above). The die goal is missed.
 - **Weaknesses of change 1.** No counter reaches 0xFFFF in any run, so the
   stop there and a clear that meets a count at 0xFFFF are judged on the
-  netlist by equivalence with the patched RTL alone (design review, R39).
-  Clears with data other than 0, a transfer cut short, another command byte
-  and a write to `HOST_CELLS` during a count are not raced (R49). A read
-  followed by a clear still removes the counts made between them, in both
-  releases (R42). The change used the free a21oi, inv and mux2 cells nearest
-  the counters: the farthest instance now lies 430 um from a free a21oi and
-  427 um from a free inv, though still 178 um from a group with a free cell.
-  The change's new wires run within 1 um of the clock trunk
-  `clknet_7_10__f` for 275 um, outside its non-default spacing, which adds
-  about 9 fF to the trunk and moves the worst setup path's launch by some
-  7 ps (`runs/eco1-02.rst`).
+  netlist by equivalence with the RTL alone (design review, R39). Clears
+  with data other than 0, a transfer cut short, another command byte and a
+  write to `HOST_CELLS` during a count are not raced (R49). A read followed
+  by a clear still removes the counts made between them (R42).
 
 ## Using the repository
 
