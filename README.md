@@ -34,8 +34,8 @@ shapes above Metal5. The floorplan check's layer test on the routed DEF
 (`make check-signal-layers`) stands in and passes: every routed signal wire
 lies on Metal1 to Metal5. The row was tried again in so-08 and still counts
 the bond pads. `goals:die_area_um2` is the missed die goal. The verdict is
-therefore not SIGNOFF PASS. Every own check passed, and each failed on its
-bad input; `runs/so-08.rst` compares the release with release 1.1.
+therefore not SIGNOFF PASS. The project's own checks run after the sign-off
+command and had not run at this commit.
 
 ## Releases
 
@@ -126,8 +126,8 @@ there is no separate hierarchy to time across. Core 2,268.00 um square.
   sign-off runs the bench in Verilator; `make bench-4state` runs all ten in
   four states. The bench, as locked, takes 61 s for its ten runs, over the
   sign-off command's 40 s guide, so the mutant check takes 12 minutes of CI.
-- **Record.** `runs/signoff.csv` was written by the sign-off command's
-  `--record` in the whole run so-08, on its own views.
+- **Record.** `runs/signoff.csv` is written by the sign-off command's
+  `--record` in the whole run so-08, on its own views, when it ends.
 - **CI.** `make ci` passed at 0821f05 in 21.7 minutes with an empty home
   folder, beside the release run's fill, of which 12.4 minutes are the
   design checks on 8 jobs; it took 28.5 minutes on 4 jobs.
