@@ -7,9 +7,9 @@ with 5% derates and 0.3 ns setup uncertainty, and routed timing from the
 back end's extracted report; none of them is a sign-off figure unless the row
 says so. ``runs/signoff.csv`` holds the main figures that the sign-off
 command's record check compares with; it is written by
-``signoff run signoff/lippe_irt.toml --record``, last on so-04's views in its
-checkout, with the checks bench, size, placement, routing, power, slack and
-rtl. Hold at placement is before the clock tree and before hold repair.
+``signoff run signoff/lippe_irt.toml --record``, last in the whole release run
+so-08 (``make signoff SIGNOFF_ARGS=--record``) on its own views. Hold at placement is before the clock tree and before
+hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +248,12 @@ rtl. Hold at placement is before the clock tree and before hold repair.
      - 
      - 59,569 synthesized
      - `gr-03 <gr-03.rst>`_
+   * - so-08
+     - release 2.0: make signoff SIGNOFF_ARGS=--record from a clean checkout at 0821f05, SIGNOFF OPEN on the tool row and the missed die goal
+     - +0.592 (fast, transmit pin)
+     - 0
+     - +0.056 (shift, fast)
+     - 0 in all four global routes
+     - DRC 3 of 3, LVS 25 of 25; router violations 0
+     - 59,541 (size check); die 8,962,599 um2
+     - `so-08 <so-08.rst>`_

@@ -26,7 +26,10 @@ therefore keeps the square core of 2,268.00 um and the die of 8,962,599 um2,
 and the goal stands in `tb/pending` with its best figure.
 
 Run so-08, `make signoff SIGNOFF_ARGS=--record` from a clean checkout at
-design commit 0821f05, had, at this commit, passed every check that had ended (lock, design, size, structure, bench, placement, equiv, crossings, parasitics, electrical, corners, coverage, slack, antenna, grid, exceptions, clocks, constrained, sdc, power, lvs, macros, gatesim, rtl, ir, mutants), with routing open on its tool row; DRC, goals and record and the project's checks were still running.
+design commit 0821f05, printed SIGNOFF OPEN: 27 checks passed (DRC, LVS, equivalence, slack in
+every mode and corner, electrical, IR, gate-level simulation, mutants and the
+rest), none failed, record wrote its 16 figures to `runs/signoff.csv`, and
+two items are open.
 The open items are two rows of `tb/pending`. `routing:top_layer` is a limit
 of the sign-off command itself, with a reason that starts with `tool:`: the
 layer check counts the 56 signal ports' bond pads on TopMetal2 as signal
@@ -34,14 +37,14 @@ shapes above Metal5. The floorplan check's layer test on the routed DEF
 (`make check-signal-layers`) stands in and passes: every routed signal wire
 lies on Metal1 to Metal5. The row was tried again in so-08 and still counts
 the bond pads. `goals:die_area_um2` is the missed die goal. The verdict is
-therefore not SIGNOFF PASS. The project's own checks run after the sign-off
-command and had not run at this commit.
+therefore not SIGNOFF PASS. Every own check passed, and each failed on its
+bad input; `runs/so-08.rst` compares the release with release 1.1.
 
 ## Releases
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
-| 2.0 | to be named (see `runs/release-2.0.rst`); design commit 0821f05 | so-08, `make signoff SIGNOFF_ARGS=--record` from a clean checkout at 0821f05 | running at this commit; every check ended so far passed, routing open on its tool row | `routing:top_layer`, a `tool:` row in `tb/pending`, whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal of 7,618,000 um2 (best layout 7,604,629 um2 with 16 edges of global route overflow; the release keeps 8,962,599 um2). Not signed off. |
+| 2.0 | the commit that adds `runs/release-2.0.rst` (see `runs/release-2.0.rst`); design commit 0821f05 | so-08, `make signoff SIGNOFF_ARGS=--record` from a clean checkout at 0821f05 | SIGNOFF OPEN: 27 passed, none failed; record written | `routing:top_layer`, a `tool:` row in `tb/pending`, whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal of 7,618,000 um2 (best layout 7,604,629 um2 with 16 edges of global route overflow; the release keeps 8,962,599 um2). Not signed off. |
 | 1.1 | 5ea7a9f (see `runs/release-1.1.rst`); design commit a01ffee | so-07, `make signoff` from a clean checkout at a01ffee | SIGNOFF OPEN for change 1: 30 passed, none failed (release 1.0 in the same run: 29 passed, none failed) | `lippe_irt_eco1:routing:top_layer`, a `tool:` row in `tb/pending`; its stand-in `make check-signal-layers` passes. A clear that meets a count at 0xFFFF is judged by equivalence alone (R39); a read followed by a clear still loses counts (R42). Not signed off. |
 | 1.0 | 076ba4d (see `runs/release-1.0.rst`) | so-04, `make signoff` from a clean checkout at design commit 932e897; rebuilt at 076ba4d as so-05 with the same DEF, netlist and figures | SIGNOFF OPEN: 29 passed, none failed | `routing:top_layer`, a `tool:` row in `tb/pending`; its stand-in `make check-signal-layers` passes. Not signed off. |
 
@@ -77,19 +80,19 @@ Figures of release 2.0, run so-08, unless the row says otherwise.
 | Recovery and removal | closed | recovery +1.683 ns (slow), removal +0.345 ns (fast, port 3's capture registers) | so-08 | met |
 | RMII receive and transmit against the forwarded references | closed at every corner | receive setup +2.709 ns (slow, +4.562 fast), hold +2.869 ns (fast); transmit setup +0.700 / +0.592 ns, hold +0.482 / +1.341 ns (slow / fast), changes 2.48 ns to 6.41 ns after the reference edge in the PHY's 2 ns to 7 ns | so-08 | met |
 | SPI port budget | closed | MOSI and `spi_cs_n` setup +1.589 ns (typical), MISO hold +2.061 ns (fast) | so-08 | met |
-| Core clock insertion delay | at most 3.5 ns from the pad | not yet read: so-08 is still running at this commit | so-08 views, own check | met |
-| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.48%, VSS 0.35% (the ir check's own figures) | so-08 | met |
-| Supply current density | under 70% of the DC EM limit at 125 C | not yet read: so-08 is still running at this commit | so-08 currents, own check | met |
+| Core clock insertion delay | at most 3.5 ns from the pad | 2.529 ns to the latest register | so-08 views, own check | met |
+| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.48%, VSS 0.35% at 94.6 mW | so-08 | met |
+| Supply current density | under 70% of the DC EM limit at 125 C | 24.6% at worst (Metal1, VDD) | so-08 currents, own check | met |
 | Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28; the reference pads on sg13g2_IOPadOut30mA stay within their tables | so-08 | met |
 | Antennas | clean | 0 nets; the command notes that the inputs of the bond pads and of sg13g2_IOPadOut30mA, whose LEF has no gate area, are not checked | so-08 | met |
-| DRC and LVS with seal ring and fill, no waiver | clean | not yet read: so-08 is still running at this commit | so-08 | met |
+| DRC and LVS with seal ring and fill, no waiver | clean | LVS 25 of 25; DRC 3 of 3, no marker counted (1,014 Pad.fR markers inside the pad cells noted by the command) | so-08 | met |
 | Global route overflow | none before detailed routing | 0 in both global routes of the global-route stage and in both of the reference stage | so-08 layout, `make check-route-overflow` | met |
-| Decap | at least 60% of free core row area | not yet read: so-08 is still running at this commit | so-08 views, own check | met |
-| Spare cells | about 1% of instances, every instance within 200 um | not yet read: so-08 is still running at this commit | so-08 views, own check | met |
-| Scan shift on the final netlist | every chain | not yet read: so-08 is still running at this commit | so-08 views, own check | met |
-| BIST pass on the final netlist | all eight SRAMs | not yet read: so-08 is still running at this commit | so-08 views, own check | met |
+| Decap | at least 60% of free core row area | 63.1% | so-08 views, own check | met |
+| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.88%, farthest 180 um | so-08 views, own check | met |
+| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,004/4,004/4,004/4,003) | so-08 views, own check | met |
+| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-08 views, own check | met |
 | Four-state run | every bench run on the RTL in four states | 10 of 10 pass | `make bench-4state` in CI at 0821f05 | met |
-| Cells within the locked ceiling | at most 1.5 times the planned cells | not yet read: so-08 is still running at this commit | so-08 | met |
+| Cells within the locked ceiling | at most 1.5 times the planned cells | 59,541 synthesized cells counted by the size check, 2 of 2 | so-08 | met |
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-08, own check | open (tool) |
 
 The chip is flat, so the timing of the whole sign-off is its flat timing;
@@ -126,8 +129,8 @@ there is no separate hierarchy to time across. Core 2,268.00 um square.
   sign-off runs the bench in Verilator; `make bench-4state` runs all ten in
   four states. The bench, as locked, takes 61 s for its ten runs, over the
   sign-off command's 40 s guide, so the mutant check takes 12 minutes of CI.
-- **Record.** `runs/signoff.csv` is written by the sign-off command's
-  `--record` in the whole run so-08, on its own views, when it ends.
+- **Record.** `runs/signoff.csv` was written by the sign-off command's
+  `--record` in the whole run so-08, on its own views.
 - **CI.** `make ci` passed at 0821f05 in 21.7 minutes with an empty home
   folder, beside the release run's fill, of which 12.4 minutes are the
   design checks on 8 jobs; it took 28.5 minutes on 4 jobs.
