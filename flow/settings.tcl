@@ -146,10 +146,13 @@ set macro_strap_pitch 40.0
 set macro_strap_edge 10.0
 
 # Routing layers
-# The capacity cuts follow the kit's crowding: Metal2 carries the cells' pin access.
+# The global router takes the macros, the pads and the grid's via stacks and Metal5 straps off each
+# layer's tracks itself. The adjustments take off what it cannot see, the cells' pin access, and are
+# derived in the specification (section "Global routing capacity"): Metal2 loses one track to each
+# pin's via from Metal1 and Metal3 one to each via from Metal2, at 0.31 pins a site in full rows.
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.59 Metal3 0.41 Metal4 0 Metal5 0}
 
 # Scan
 set scan_map {
