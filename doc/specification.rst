@@ -1349,6 +1349,93 @@ controllers spread into the centre band.
      -
      - 0 and 0
 
+Global routing capacity
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The global router divides the die into gcells of 7.2 um, so a gcell edge
+is crossed by 15 tracks of Metal2 or Metal4 (0.48 um pitch) and 17 of
+Metal3 or Metal5 (0.42 um pitch). It takes off these tracks by itself
+what the layout blocks: the SRAMs (Metal2 to Metal4 over the whole macro),
+the pad cells, the grid's via stacks from the rails to TopMetal1 and the
+Metal5 straps over the SRAMs. Routing release 2.0's placed layout once with
+its grid and once without showed the grid's share:
+
+.. list-table:: Tracks that the grid takes, as the router counts them (release 2.0)
+   :header-rows: 1
+
+   * - Layer
+     - Tracks without the grid
+     - With the grid
+     - Taken by the grid
+   * - Metal2
+     - 1,513,749
+     - 1,466,696
+     - 3.1%
+   * - Metal3
+     - 1,729,840
+     - 1,713,514
+     - 0.9%
+   * - Metal4
+     - 1,516,210
+     - 1,469,157
+     - 3.1%
+   * - Metal5
+     - 2,218,328
+     - 2,100,569
+     - 5.3%
+
+The layer adjustment therefore covers only what the router cannot see,
+which is the cells' pin access. Every signal pin of a standard cell is on
+Metal1 and is reached by a via to Metal2. The via's landing takes its
+Metal2 track from wires that pass through the gcell. Release 2.0's netlist
+has 274,342 signal pins on 885,109 sites, 0.31 pins a site. A gcell holds
+15 sites in each of 1.9 rows, 28.6 sites, so rows filled with logic put 8.9
+pins in it, and 8.9 of the 15 Metal2 tracks are lost: an adjustment of
+0.59. Release 2.0's routes bear this out, with vias from Metal1 on 4.7
+Metal2 tracks of a gcell on average at its placement density of about one
+half, and on 9 at the 90th percentile. The wire that leaves a pin turns onto
+Metal3 through a via from Metal2 at 0.79 of the pins (3.7 Metal3 tracks per
+gcell against 4.7), which takes 7.0 of the 17 Metal3 tracks in full rows:
+0.41. Metal4 and Metal5 carry no pin access, so their adjustment is 0.
+
+.. list-table:: Global router layer adjustments
+   :header-rows: 1
+
+   * - Layer
+     - Releases 1.0 to 2.0
+     - Release 3.0 (derived)
+     - Tracks per gcell edge left to signals, release 3.0
+   * - Metal2
+     - 0.65
+     - 0.59
+     - 6 of 15
+   * - Metal3
+     - 0.50
+     - 0.41
+     - 10 of 17
+   * - Metal4
+     - 0.15
+     - 0
+     - 15 of 15, less the stacks
+   * - Metal5
+     - 0.15
+     - 0
+     - 17 of 17, less the straps
+
+Releases 1.0 to 2.0 used adjustments chosen for detailed routing's run time,
+not from the layers. Detailed routing that has been seen allows the derived
+values. Release 2.0's routes (run so-08, counted by
+``scripts/route_use.py``) used at most 14, 16, 15 and 15 tracks across one
+gcell edge on Metal2 to Metal5, and 8, 11, 12 and 11 at the 99th percentile.
+Of the 12 edges where Metal3 carried 16 tracks, 9 lie along the pin edge of
+``u_fbank0``, where there are no rows and so no pin access, and 3 in rows
+of the north channel and the north edge channel. In gr-03's layout at 85%,
+detailed routing ended clean with 16 of 17 Metal3 tracks used across edges
+in the rowless centre channel, where the router had allowed 8. The derived
+values were committed before any release 3.0 arrangement was judged. A
+change of them needs a detailed-routing result that calls for it, recorded
+in a run.
+
 Power grid
 ~~~~~~~~~~
 
