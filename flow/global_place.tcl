@@ -40,6 +40,14 @@ foreach inst [find_macros] {
 }
 log_step "$zones corner zones held to a cell density of $corner_density%"
 
+# Hold the edge channels and the gaps between the banks to a low density
+foreach zone_box $edge_zones {
+  lassign $zone_box left bottom right top
+  create_blockage -region [list [expr {[to_um [$core xMin]] + $left}] [expr {[to_um [$core yMin]] + $bottom}] \
+    [expr {[to_um [$core xMin]] + $right}] [expr {[to_um [$core yMin]] + $top}]] -max_density $edge_zone_density
+}
+log_step "[llength $edge_zones] edge zones held to a cell density of $edge_zone_density%"
+
 # Spread the cells, weighting nets by timing
 # Without the weights the placed core_clk slack fell from +1.2 ns to -0.4 ns and global routing
 # overflowed by 2,185 tracks instead of 35.
