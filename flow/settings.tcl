@@ -189,6 +189,7 @@ set tree_fanout 8
 set tree_least_loads 64
 # The capture registers' reset branches start at the functional reset's mux
 set capture_reset_root u_core.u_test_control.u_func_reset.u_cell
+set capture_reset_tap sg13g2_buf_8
 set capture_reset_buffer sg13g2_buf_4
 set capture_reset_spacing 350
 
