@@ -169,10 +169,11 @@ set scan_sync_pattern {*sync_stage1*}
 
 # Spare cells
 # Groups on a square grid of at most 230 um pitch put every point of the core within 163 um of one.
-# Groups are added where logic lies over 180 um from the grid. Both keep room in hand for
-# legalization against the specification's 200 um: at 250 um the farthest instance was 187 um away.
+# Groups are added where logic or a row lies over 150 um from the grid. The check measures from
+# each group's centre after legalization, which lay up to 45 um further than the grid point, against
+# the specification's 200 um.
 set spare_pitch 230
-set spare_reach 180
+set spare_reach 150
 # A group takes the first cells of this list, as many as 1% of the logic allows.
 set spare_group {
   sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_dfrbpq_1

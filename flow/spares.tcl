@@ -122,6 +122,20 @@ foreach pad [$block getInsts] {
     dict set points [list [expr {round($x / 10.0) * 10}] [expr {round($y / 10.0) * 10}]] 1
   }
 }
+
+# Count every row as logic too, sampled at its middle and every 60 um along it
+# Repair and the trees put cells on any row later, and a buffer that repair put in the gap between
+# two banks stood 221 um from the nearest group.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set left [to_um [$box xMin]]
+  set right [to_um [$box xMax]]
+  set y [expr {round([to_um [expr {([$box yMin] + [$box yMax]) / 2}]] / 10.0) * 10}]
+  dict set points [list [expr {round(($left + $right) / 20.0) * 10}] $y] 1
+  for {set x $left} {$x < $right} {set x [expr {$x + 60.0}]} {
+    dict set points [list [expr {round($x / 10.0) * 10}] $y] 1
+  }
+}
 set points [dict keys $points]
 
 # Add groups where logic lies beyond reach of the grid
