@@ -838,6 +838,124 @@ in the release run.
      - Not judged at the outline. The release run's routed timing of the
        transmit pins, in its record.
 
+Release 3.0 floorplan
+---------------------
+
+The plan's own review of the smaller outline (the plan review, section
+"Release 3.0 outline") found three faults, O1 to O3. The chosen floorplan of
+release 3.0's candidate (specification, "Macro placement") was then reviewed
+once more, from the trial layout of run gr-04 before the fixes below,
+against the pads, the macro places and channels, the grid, the free row area,
+the spare cells and the RMII paths. Its findings are R59 to R64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - O1
+     - The specification's starting utilization of 53% set release 1.0's
+       outline. The 2,692,592 um2 of cells and SRAM at 53% need release
+       1.0's core, so no square die under 7,618,000 um2 keeps it, and a
+       floorplan check that follows the new outline would hold nothing.
+     - high
+     - Release 3.0 is a derivative: its outline and 65.6% are stated as its
+       own, with the reason, in the specification and the README. 53% stays
+       with releases 1.0 to 2.0. The floorplan check holds exactly release
+       3.0's outline, macro places and orientations, keep-outs, pin sides
+       and placed utilization.
+     - The floorplan check in CI, which fails on release 2.0's core and die,
+       on a rotated macro and on a die 30.24 um wider. No release was cut at
+       the outline (gr-04).
+   * - O2
+     - The layer adjustments were to be derived after the arrangements were
+       judged, so the gate could be set after the congestion was seen.
+     - medium
+     - Derived from the layers' geometry and the cells' pin access, and
+       committed before the first arrangement ran; each candidate is ranked
+       under release 2.0's adjustments and the derived ones.
+     - gr-04, which gives both for every candidate.
+   * - O3
+     - The die goal's row was to leave ``tb/pending``, which was read as
+       locked.
+     - low
+     - None needed. The project's copy narrows the locked ``*`` row, as the
+       lock allows.
+     - The lock check of the sign-off command; no release run at the outline.
+   * - R59
+     - The west strip beside ``u_sched0`` and ``u_desc0`` is 140.16 um, 68 um
+       narrower than beside the banks. On its fullest line the trial's routes
+       use 98% of the Metal2 tracks that the adjustment leaves and 80% of
+       Metal4; release 2.0's 160 um strip was at 44%.
+     - medium
+     - Aligning both SRAMs to the bank column (208 um strips everywhere)
+       was tried and moved the global route's overflow to the south-west
+       corner of ``u_sched1``, 4 edges over after repair. The 140.16 um strip
+       stays; it routes in detail without violation.
+     - gr-04 (R4 and R5); detailed routing of S1 with no violation. DRC was
+       not run at the outline.
+   * - R60
+     - The north and south pads' first cells and output registers stood 150
+       to 500 um from their pads (``spi_mosi`` 383 um, the ``sync_cycle``
+       register 500 um), because the edge zones held the channels in front
+       of them to 10% through legalization too. Release 2.0 had 45 to 91 um.
+     - medium
+     - The edge zones are taken off right after global placement, before
+       the pads' cells are moved beside their pads.
+     - gr-04: 47 to 75 um for every north and south pad (R5); SPI paths met in
+       S1's routed timing from the back end's extraction. The cycle-sync
+       budgets were not judged at the outline.
+   * - R61
+     - Little free row area for repair. After the clock tree 32.3% of the row
+       area is free (50.5% in release 2.0); decap to 62% of it leaves 12.3%,
+       and hold repair after global routing found packed rows.
+     - medium
+     - Decap is inserted to 60.5% of the free area instead of 62%. Repair
+       after decap only takes free area, which raises the share.
+     - gr-04 S1: decap 63.3% of the free row area at the end, routed timing
+       met in every mode at both corners (back end's extraction).
+   * - R62
+     - Spare groups. On the trial's routes five instances lie over 200 um
+       from a group (the ``rst_n`` pad's buffer in the gap between the south
+       banks at 414 um), and groups whose grid point fell on a bank were
+       split across it.
+     - medium
+     - Group sites move off a macro to the nearest side with room for the
+       whole group, and the core side of every signal pad counts as logic
+       that a group must reach.
+     - The spare check on S1's final layout: 118 groups, 0.90%, farthest
+       instance 167 um. A buffer in the gap between two banks first stood
+       221 um away (K1), so every row now counts.
+   * - R63
+     - The capture registers' reset branch placed its repeaters on a straight
+       line, two of them inside ``u_sched0``, and hung four branches on the
+       root of the 15,268-load reset tree.
+     - medium
+     - Repeaters move clear of macros and halos, and one tap buffer at the
+       reset's mux drives the four branches.
+     - gr-04 S1: 4 or 5 delay cells a port, removal +0.207 ns at the fast
+       corner in the back end's timing. Sign-off's figure at the outline is
+       not known.
+   * - R64
+     - The specification's macro placement and pad ring sections still
+       described release 2.0.
+     - low
+     - Rewritten for release 3.0, with release 1.0's figures kept as history.
+     - This document and the specification.
+
+Checked and found sound in the same review: 15 um between the west and east
+pads (29 um south, 76 um north); every RMII pad's first cell 43 to 71 um
+from it and the transmit registers 75 to 105 um; every macro at its place,
+R0 or MX, pins facing the logic it serves, at least 40.64 um apart; the lines
+through the bank rows at 23% of their tracks; the grid's straps and each
+SRAM's Metal5 pair at its pin edge, joined to TopMetal1; and the twelve core
+supply pads in release 2.0's pattern. The review did not measure IR drop or
+current density on the trial, nor core fill, and no sign-off run at the
+outline measured them either.
+
 Protocol models
 ---------------
 

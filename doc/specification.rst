@@ -705,6 +705,35 @@ edge that launched the capture, where the capture clock arrives about 4.5 ns
    **slack**                                      at least 0                                                           **4.19**  **7.14**
    =============================================  ===================================================================  ========  ========
 
+Reset of the capture registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The functional reset's release reaches each port's four capture registers as
+an asynchronous release, timed as recovery and removal against the capture
+clock. That clock leaves the core through the reference pad and comes back,
+so it arrives there about 6.4 ns after ``core_clk`` at the slow corner, and
+removal asks the reset's release to arrive later still. In releases 1.0 to
+2.0 these registers hung on the shared reset tree of 15,268 loads, and their
+path ran through up to 33 cells and 7 ns. Three causes strung them:
+
+- The tree's upper levels span hundreds of microns, and repair for slew put
+  buffers along those wires and sized the tree's buffers down.
+- Hold repair in the stages before the reference stage timed the removal
+  check without the reference's latency, which only that stage sets, read a
+  miss of about 4 ns there, and padded it with delay cells.
+- The reference stage then found removal met by 1 to 1.5 ns at the slow
+  corner, so the padding was more than removal called for.
+
+Release 3.0 gives the capture registers a planned distribution. A tap buffer
+at the reset's multiplexer drives one branch per port, a row of sg13g2_buf_4
+repeaters at most 350 um apart on the line to the port's capture registers,
+placed clear of the macros, and repair leaves the tap, the repeaters and
+their nets alone. The stages before the reference stage leave the removal
+check at these registers out of their hold repair, and the reference stage
+adds delay cells, 0.72 ns each at the slow corner, for exactly what the
+removal check at the reference's latency misses, with 0.35 ns of margin.
+Sign-off's recovery and removal at the capture registers are in the README.
+
 RMII transmit
 ~~~~~~~~~~~~~
 
@@ -1194,6 +1223,40 @@ adjusted capacity. A smaller die needs a floorplan in which the column edges
 are not the only way across, such as SRAMs split over more, shorter columns,
 which is a change of the plan's macro rules rather than of the outline.
 
+Release 3.0: a square die at 85%
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0 carries release 2.0's function on a square die of at most
+7,618,000 um2. It is a derivative with an outline of its own. The starting
+utilization of 53% set release 1.0's outline at RTL freeze and stays with
+releases 1.0 to 2.0, and no square die under the goal can keep it: the
+2,692,592 um2 of cells and SRAM at 53% need release 1.0's core. Release 3.0
+therefore starts at 65.6%, and holds every other target of this
+specification.
+
+- The goal gives a side of at most 2,760.07 um.
+- The pad ring takes 362.88 um on each side (section "Pad ring"), so the
+  core is at most 2,034.31 um across, and 2,026.08 um (67 x 30.24 um) on
+  the site and row grid.
+- The die is 2,751.84 um square, 7,572,623 um2, 84.5% of release 1.0's.
+- The release synthesis fills 65.6% of the core: 1,237,626 um2 of cells and
+  1,454,966 um2 of SRAM in 4,104,999 um2.
+
+Scan replacement, the reset and scan-enable trees, repair and the spare cells
+take the core to 74.3% at detailed placement (run gr-04), against about 59%
+in release 2.0. The floorplan check holds the placed design to at most 75%.
+
+This outline was built with three macro arrangements of different topology
+(section "Macro placement", run gr-04). The nearest routes in detail without
+a violation and meets timing in the trial, but its global routes stay 1 to 4
+tracks over the derived capacity at the inner ends of the schedule SRAMs in
+every one of 30 runs, and the global route's overflow is the gate that
+detailed routing starts from. At 65.6% the global placer already spreads the
+cells at the least density the rows allow (0.62), so no placement setting
+has room to thin them there. The die goal is therefore missed again, release
+2.0 stays the product, and the flow keeps this outline and arrangement as
+release 3.0's candidate.
+
 Pad ring
 ~~~~~~~~
 
@@ -1222,14 +1285,179 @@ Pad ring
 Each port's eight pads run ``rx_er``, ``crs_dv``, ``rxd[1]``, ``rxd[0]``,
 ``ref_clk``, ``txd[0]``, ``txd[1]``, ``tx_en`` from south to north, so the
 reference sits in the middle of its group. The 76 pads are 80 um wide and are
-spread evenly with pad fillers in every gap. In pl-03 each pad row is
-2,963.52 - 2 x (140 + 180) = 2,323.52 um long. West and east hold the most,
-22 pads or 1,760 um, which leaves at least 24 um between neighbours (40 um on
-the south side and 91 um on the north side). The longest side needs a die of
-at least 2,400 um.
+spread evenly with pad fillers in every gap. On release 3.0's candidate die each pad row
+is 2,751.84 - 2 x (140 + 180) = 2,111.84 um long. West and east hold the
+most, 22 pads or 1,760 um, which leaves 15 um between neighbours (29 um on
+the south side and 76 um on the north side). The longest side needs a die of
+at least 2,400 um. Releases 1.0 to 2.0 had 2,353.76 um rows and 24 um gaps.
+
+The ring's depth from the die edge is the sum of its parts, each from the
+kit, the assembly or the power budget:
+
+.. list-table:: Pad ring depth
+   :header-rows: 1
+
+   * - Part
+     - Depth (um)
+     - Source
+   * - Seal ring and its margin
+     - 70
+     - The kit's seal ring cell draws its ring 25.0 to 36.4 um from the die
+       edge, and its deck keeps active area 4.9 um from it (Seal.b). The
+       bond pads start at 70 um, which leaves their openings 33.6 um inside
+       the seal ring for the saw and the bond tool. No kit rule checked here
+       sets that distance, so it is kept from release 1.0.
+   * - Bond pad
+     - 70
+     - The kit's 70 x 70 um bond pad, outside each pad cell
+   * - Pad cell
+     - 180
+     - Height of the kit's I/O cells
+   * - Core ring
+     - 26.5
+     - Two rings of 10 um on TopMetal1 and TopMetal2, 2 um apart and 4.5 um
+       from the core, as release 1.0's IR and EM budget drew them (section
+       "Power, IR drop and electromigration estimate")
+   * - Rounding to the 30.24 um grid
+     - 16.38
+     - Holds the straps from the supply pads to the rings, which start
+       inside the pad cells
+   * - **Total**
+     - **362.88**
+     - 12 x 30.24 um, so that the core's origin and its size both lie on
+       the site and row grid
+
+The seal ring, bond pad and pad cell take 320 um that no layout choice can
+return. The core ring is the one part that is wider than a rule needs. Its
+largest current, 25.1 mA at 1.25 times the peak workload, is 16% of the DC
+limit of a 10 um TopMetal2 ring, so current density alone would allow
+rings of about 2.3 um. Two rings of 3 um would bring the ring's depth to
+332.64 um (11 x 30.24 um) and allow a core of 2,056.32 um in a die of
+2,721.60 um (7,407,106 um2). The ring's width also sets the IR drop, which
+sign-off measured at 0.48% of the rail with the 10 um rings in release 2.0,
+and a narrower ring was not analysed for release 3.0. Release 3.0 keeps the
+rings and the 362.88 um depth, and the narrower ring stays an open
+improvement.
 
 Macro placement
 ~~~~~~~~~~~~~~~
+
+This section describes release 3.0's candidate on the 2,026.08 um core,
+which the flow builds; release 2.0's arrangement follows as history.
+
+Macros are placed at R0 or MX only, because their supply pins run vertically
+on Metal4, and every macro's pins lie on one long edge, which faces a channel
+of the logic that it serves. Each macro keeps a 10 um halo, and 20 um along
+its pin edge, and three 75 um squares outside each inner macro corner are held
+to 30% cell density at placement. Macros stand at least 40 um apart.
+
+The SRAMs block Metal2 to Metal4, so a vertical wire can pass an SRAM row only
+beside its macros, and two 784.48 um macros side by side leave 457 um of the
+2,026.08 um core. Release 2.0's routes cross the middle of its core with
+about 2,200 vertical and 2,100 horizontal wires, and a micron of free width
+carries 2.9 vertical tracks with the derived adjustments. Release 3.0
+therefore keeps the two pairs of frame banks, the only SRAMs that must sit
+side by side, in rows along the north and south edges, with their pins facing
+the centre, where only the edge pads' few wires cross them. In the band
+between the rows no height holds more than one 784.48 um SRAM: the west
+schedule SRAM stands low and the east one high, and the descriptor SRAMs
+between them. Run gr-04 built this arrangement and two others and chose it
+by its global routes.
+
+.. list-table:: Macro places (release 3.0)
+   :header-rows: 1
+
+   * - Instance
+     - Lower left in the core (um)
+     - Orientation
+     - Pins face
+   * - ``u_fbank0``
+     - 208.32, 1655.64
+     - R0
+     - south, into the north channel
+   * - ``u_fbank2``
+     - 1033.44, 1655.64
+     - R0
+     - south, into the north channel
+   * - ``u_fbank1``
+     - 208.32, 34.02
+     - MX
+     - north, into the south channel
+   * - ``u_fbank3``
+     - 1033.44, 34.02
+     - MX
+     - north, into the south channel
+   * - ``u_sched0``
+     - 140.16, 597.24
+     - MX
+     - north, into the west band
+   * - ``u_sched1``
+     - 960.00, 1239.84
+     - R0
+     - south, into the east band
+   * - ``u_desc0``
+     - 140.16, 1069.74
+     - R0
+     - south, into the west band
+   * - ``u_desc1``
+     - 1469.28, 846.72
+     - MX
+     - north, into the east band
+
+The core starts 362.88 um inside the die on every side, so die coordinates
+add 362.88 um to these.
+
+.. list-table:: Regions of the core (release 3.0)
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - Edge channels
+     - 34 high, between the bank rows and the core's north and south edges
+     - the first cells behind the north and south pads; held to 10% cell
+       density at global placement, so that other logic stays out
+   * - Strips beside the bank rows
+     - 208 wide, the height of each bank row
+     - the first cells and transmit registers of the port pads beside the
+       rows, and the vertical wiring past the rows
+   * - Gaps between the banks
+     - 40.64 wide
+     - a few vertical wires; held to 10% at global placement
+   * - North and south channels
+     - the band's edge along each bank row's pins
+     - the frame bank controllers
+   * - Centre band
+     - 1,285 high, between the bank rows
+     - the schedule and descriptor SRAMs, the receive and transmit lanes
+       beside their pads, the schedule engines, queue managers, egress gates
+       and selects, the cycle timer, the address table, the host interface,
+       test control and BIST
+
+In every variant of this arrangement, global routing stays 1 to 4 tracks over
+the capacity at the inner ends of the schedule SRAMs, at the south-east
+corner of ``u_sched0`` and the south-west corner of ``u_sched1``, where the
+vertical wires past their rows turn. Run gr-04 lists the 30 runs; moving the
+SRAMs, their orientation, the grid, the corner zones and the placement
+settings each moved or raised the overflow.
+
+The first arrangement of this kind had 60 um edge channels, 140 um strips and
+a 176 um gap between the banks. The placer filled the edge channels with
+logic, whose wires reached the centre through the gap, and global routing
+overflowed there by 479 tracks. Holding the edge channels and the gap to a
+low density moved the crowd to the 140 um strip east of ``u_sched1``, in
+front of port 2's receive pads. The arrangement above, with 34 um edge
+channels, 40.64 um gaps, 208 um strips beside the rows and ``u_sched1``
+moved 141 um further from the east edge, routed globally with no overflow
+after repair and in detail with no violation. The west strip beside
+``u_sched0`` and ``u_desc0`` is 140.16 um and is the tightest channel (98% of
+the Metal2 tracks that the adjustment leaves, at its fullest line in the
+trial's routes). Aligning those SRAMs to the bank column widened it to 208 um
+but moved the overflow to the south-west corner of ``u_sched1``, 4 gcell
+edges over, so the narrower strip stays.
+
+Releases 1.0 to 2.0
+^^^^^^^^^^^^^^^^^^^
 
 Coordinates are the lower-left corner of each macro in die coordinates, in
 pl-03, where the core starts at 362.88 um in both directions. Macros are

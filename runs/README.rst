@@ -257,3 +257,12 @@ hold repair.
      - DRC 3 of 3, LVS 25 of 25; router violations 0
      - 59,541 (size check); die 8,962,599 um2
      - `so-08 <so-08.rst>`_
+   * - gr-04
+     - square die of 2,751.84 um (85%): three macro arrangements and 30 runs of the nearest, through the reference stage; two routed in detail
+     - +0.406 slow, +0.496 fast (S1, routed, layout extraction)
+     - 0
+     - +0.109 fast (S1, routed, layout extraction)
+     - S1: 0 / 0 at global route, 2 / 2 in the reference stage; 1 to 4 tracks in every run of the nearest arrangement; thousands in the other two
+     - 0 router violations (A'', K1, S1)
+     - 59,569 synthesized; die 7,572,623 um2; 74.3% placed
+     - `gr-04 <gr-04.rst>`_

@@ -40,10 +40,28 @@ the bond pads. `goals:die_area_um2` is the missed die goal. The verdict is
 therefore not SIGNOFF PASS. Every own check passed, and each failed on its
 bad input; `runs/so-08.rst` compares the release with release 1.1.
 
+**Release 3.0 candidate.** The next job was the same function on a square
+die of at most 7,618,000 um2. The main build now lays out that candidate: a
+die of 2,751.84 um square (7,572,623 um2) with a core of 2,026.08 um at
+65.6% starting utilization, a derivative's own outline (specification, "Die
+and core size"), the global router's layer adjustments derived from the
+layers' pin access (specification, "Global routing capacity"), and the frame
+banks in rows along the north and south edges (specification, "Macro
+placement"). Three arrangements of different topology were built; the
+nearest routes in detail with no violation and meets timing in its trials,
+but its global routes stay 1 to 4 tracks over the derived capacity at the
+inner ends of the schedule SRAMs in every one of 30 runs (`runs/gr-04.rst`).
+That is the gate that detailed routing starts from, so no release 3.0 was
+cut: release 2.0 stays the product, and the die goal stays in `tb/pending`
+with its best square figure. Build release 2.0 from its commit, as the table
+below says; `make signoff` on the main build signs off the candidate, whose
+route-overflow check fails.
+
 ## Releases
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
+| 3.0 | not cut | none; the candidate's runs are in `runs/gr-04.rst` | the nearest arrangement misses the global-route gate by 1 to 4 tracks | the die goal, in `tb/pending`. Not signed off. |
 | 2.0 | 750ff69 (see `runs/release-2.0.rst`); design commit 0821f05 | so-08, `make signoff SIGNOFF_ARGS=--record` from a clean checkout at 0821f05 | SIGNOFF OPEN: 27 passed, none failed; record written | `routing:top_layer`, a `tool:` row in `tb/pending`, whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal of 7,618,000 um2 (best layout 7,604,629 um2 with 16 edges of global route overflow; the release keeps 8,962,599 um2). Not signed off. |
 | 1.1 | 5ea7a9f (see `runs/release-1.1.rst`); design commit a01ffee | so-07, `make signoff` from a clean checkout at a01ffee | SIGNOFF OPEN for change 1: 30 passed, none failed (release 1.0 in the same run: 29 passed, none failed) | `lippe_irt_eco1:routing:top_layer`, a `tool:` row in `tb/pending`; its stand-in `make check-signal-layers` passes. A clear that meets a count at 0xFFFF is judged by equivalence alone (R39); a read followed by a clear still loses counts (R42). Not signed off. |
 | 1.0 | 076ba4d (see `runs/release-1.0.rst`) | so-04, `make signoff` from a clean checkout at design commit 932e897; rebuilt at 076ba4d as so-05 with the same DEF, netlist and figures | SIGNOFF OPEN: 29 passed, none failed | `routing:top_layer`, a `tool:` row in `tb/pending`; its stand-in `make check-signal-layers` passes. Not signed off. |
@@ -75,6 +93,7 @@ Figures of release 2.0, run so-08, unless the row says otherwise.
 | Planned size | about 32,000 cells; QUEUES 2 to 8 | 59,569 cells at QUEUES 2 | so-08 | over the estimate; QUEUES at its smallest |
 | Die area | at most 8,962,600 um2 (outline fixed at RTL freeze) | 8,962,599 um2 (2,993.76 um square) | so-08 | met |
 | Die area of release 2.0 | at most 7,618,000 um2 (85% of release 1.0's) | 8,962,599 um2 released; 7,604,629 um2 laid out with 16 gcell edges of global route overflow | so-08, gr-03 | missed, in `tb/pending` |
+| Die area of release 3.0, square | at most 7,618,000 um2 on a square die | 7,572,623 um2 laid out (main build), global routes 1 to 4 tracks over the derived capacity; not released | gr-04 | missed, in `tb/pending` |
 | Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.700 / +0.605 / +0.592 ns (the transmit pins); shift +0.827 / +3.942 / +5.530 ns | so-08 | met |
 | Hold with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.245 / +0.147 / +0.062 ns; shift +0.216 / +0.113 / +0.056 ns | so-08 | met |
 | Recovery and removal | closed | recovery +1.683 ns (slow), removal +0.345 ns (fast, port 3's capture registers) | so-08 | met |
@@ -109,6 +128,21 @@ there is no separate hierarchy to time across. Core 2,268.00 um square.
   from the core side of each reference (commit fcec3dd; design review, R28
   to R35). Change 1, release 1.1's metal-only counter change, is part of the
   RTL since commit c9ae8f9 (design review, R36 to R52).
+- **The main build, release 3.0's candidate.** Square outline, derived
+  layer adjustments and the edge-row arrangement above. A fresh review of the
+  floorplan (design review, R59 to R64) led to the edge zones being taken off
+  after global placement, spare groups that reach every row, decap at 60.5%
+  and a planned reset for the receive capture registers: a tap at the reset
+  multiplexer and one branch of buf_4 repeaters per port, kept from repair,
+  with the stages before the reference stage leaving the removal check there
+  to it, so that it adds only the 4 or 5 delay cells a port that removal at
+  the references' latency asks for (specification, "Reset of the capture
+  registers"). In release 2.0 that path ran through up to 33 cells and 7 ns.
+  The candidate's figures in run S1 (layout extraction, not sign-off): setup
+  +0.406 / +0.496 ns (slow / fast), hold +0.250 / +0.109 ns, removal
+  +0.207 ns fast, decap 63.3%, spares 118 groups with the farthest instance
+  167 um away, 0 router violations; global route 0 and 0 tracks over in the
+  global-route stage and 2 and 2 in the reference stage.
 - **Release 2.0's layout.** The same flow as release 1.0, with three
   changes. The floorplan takes a core width and height and holds the die to
   its ceiling. Decap goes in after the placement's density zones are taken
