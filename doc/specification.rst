@@ -1248,9 +1248,10 @@ in release 2.0. The floorplan check holds the placed design to at most 75%.
 
 This outline was built with three macro arrangements of different topology
 (section "Macro placement", run gr-04). The nearest routes in detail without
-a violation and meets timing in the trial, but its global routes stay 1 to 4
-tracks over the derived capacity at the inner ends of the schedule SRAMs in
-every one of 30 runs, and the global route's overflow is the gate that
+a violation and meets timing in the trial, but in every one of its 41 runs
+at least one of the four global routes ended over the derived capacity at
+the inner ends of the schedule SRAMs, by 1 to 4 tracks in its best variants,
+and the global route's overflow is the gate that
 detailed routing starts from. At 65.6% the global placer already spreads the
 cells at the least density the rows allow (0.62), so no placement setting
 has room to thin them there. The die goal is therefore missed again, release
@@ -1434,10 +1435,10 @@ add 362.88 um to these.
        and selects, the cycle timer, the address table, the host interface,
        test control and BIST
 
-In every variant of this arrangement, global routing stays 1 to 4 tracks over
-the capacity at the inner ends of the schedule SRAMs, at the south-east
-corner of ``u_sched0`` and the south-west corner of ``u_sched1``, where the
-vertical wires past their rows turn. Run gr-04 lists the 30 runs; moving the
+In every variant of the arrangement above, global routing ended over the
+capacity at the inner ends of the schedule SRAMs, by 1 to 4 tracks in the
+best ones, at the south-east corner of ``u_sched0`` and the south-west
+corner of ``u_sched1``, where the vertical wires past their rows turn. Run gr-04 lists the runs; moving the
 SRAMs, their orientation, the grid, the corner zones and the placement
 settings each moved or raised the overflow.
 

@@ -258,7 +258,7 @@ hold repair.
      - 59,541 (size check); die 8,962,599 um2
      - `so-08 <so-08.rst>`_
    * - gr-04
-     - square die of 2,751.84 um (85%): three macro arrangements and 30 runs of the nearest, through the reference stage; two routed in detail
+     - square die of 2,751.84 um (85%): three macro arrangements and 41 runs of the nearest, through the reference stage; two routed in detail
      - +0.406 slow, +0.496 fast (S1, routed, layout extraction)
      - 0
      - +0.109 fast (S1, routed, layout extraction)

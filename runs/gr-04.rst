@@ -114,9 +114,11 @@ capacity at the end of each of the four global routes, the global-route
 stage's first route and its route after repair, then the reference stage's
 two. "Fixes" are the review's: the edge zones taken off after global
 placement, the spare groups kept whole, decap at 60.5%, and the capture
-registers' reset branch. Every overflow lay at the inner ends of the schedule
-SRAMs, at the south-east corner of ``u_sched0`` and the south-west corner of
-``u_sched1``, on Metal2 and Metal4, except where noted.
+registers' reset branch. Wherever the overflow was located (A, A', R4, R5,
+T1, T2, V1, Y3, Q3, K1, S1), it lay at the inner ends of the schedule SRAMs,
+mostly at the south-east corner of ``u_sched0`` and the south-west corner of
+``u_sched1``, on Metal2 and Metal4, except in A and A' (the gaps and strips
+named above).
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +232,9 @@ Decision
 
 The three arrangements that differ in topology all miss the die goal at a
 square outline with every target held: B and C by thousands of tracks of
-global route overflow, and A, the nearest, by 1 to 4 tracks in every one of
-30 runs, though its detailed routes are clean. Global routing with no
+global route overflow, and A, the nearest, in every one of its 41 runs
+(A, A', A'' and the 38 refinements above), by 1 to 4 tracks in its best
+variants, though its detailed routes are clean. Global routing with no
 overflow against the derived capacity is the gate that detailed routing
 starts from, so no release is cut at this outline. Release 2.0 stays the
 product, and the die goal stays in ``tb/pending`` with its best square

@@ -49,8 +49,9 @@ layers' pin access (specification, "Global routing capacity"), and the frame
 banks in rows along the north and south edges (specification, "Macro
 placement"). Three arrangements of different topology were built; the
 nearest routes in detail with no violation and meets timing in its trials,
-but its global routes stay 1 to 4 tracks over the derived capacity at the
-inner ends of the schedule SRAMs in every one of 30 runs (`runs/gr-04.rst`).
+but in every one of its 41 runs at least one of the four global routes ended
+over the derived capacity at the inner ends of the schedule SRAMs, by 1 to 4
+tracks in its best variants (`runs/gr-04.rst`).
 That is the gate that detailed routing starts from, so no release 3.0 was
 cut: release 2.0 stays the product, and the die goal stays in `tb/pending`
 with its best square figure. Build release 2.0 from its commit, as the table
