@@ -83,14 +83,29 @@ early: $(EARLY_INPUT)
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-design -j 8
 
-# Checks of every landing, in order
-CI_STEPS ?= signoff-design bench-4state synth $(CI_LAYOUT_STEPS) equivalence early
+# Checks of every landing, in two chains side by side: the RTL's and the netlist's and layout's
+# Each chain runs its steps in order and stops at its first failure. Run one after the other, the
+# two took 22.9 minutes, 13.4 of them in the mutant check, whose time follows the locked bench's.
+CI_RTL_STEPS ?= signoff-design bench-4state
+CI_LAYOUT_CHAIN ?= synth $(CI_LAYOUT_STEPS) equivalence early
+CI_DIR := build/ci
 
 ci:
-	@passed=0; for step in $(CI_STEPS); do echo "ci: $$step"; \
-	if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	else echo "ci: $$step failed"; echo "$$passed passed, 1 failed"; exit 1; fi; done; \
-	echo "$$passed passed, 0 failed"
+	@mkdir -p $(CI_DIR); \
+	run_chain() { name=$$1; shift; passed=0; \
+	  for step in "$$@"; do echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else echo "ci: $$step failed"; echo "$$passed 1" > $(CI_DIR)/$$name.result; return 1; fi; done; \
+	  echo "$$passed 0" > $(CI_DIR)/$$name.result; }; \
+	rm -f $(CI_DIR)/*.result; \
+	run_chain rtl $(CI_RTL_STEPS) > $(CI_DIR)/rtl.log 2>&1 & \
+	run_chain layout $(CI_LAYOUT_CHAIN) > $(CI_DIR)/layout.log 2>&1 & \
+	wait; passed=0; failed=0; \
+	for name in rtl layout; do echo "ci: the $$name chain"; cat $(CI_DIR)/$$name.log; \
+	  if [ -f $(CI_DIR)/$$name.result ]; then read chain_passed chain_failed < $(CI_DIR)/$$name.result; \
+	  else chain_passed=0; chain_failed=1; echo "ci: the $$name chain left no result"; fi; \
+	  passed=$$((passed + chain_passed)); failed=$$((failed + chain_failed)); done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Whole sign-off of the final layout, which the layout names as SIGNOFF_INPUTS
 # The project's checks keep their logs for the sign-off checklist, and each is shown to fail on its bad input.
