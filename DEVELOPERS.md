@@ -27,7 +27,7 @@ in for it.
 
 ## Order of work
 
-1. `make ci` before every landing (about 15 minutes).
+1. `make ci` before every landing (about 15 minutes, the RTL and layout chains side by side).
 2. `make layout` and `make backend` for a layout, judged at placement and
    global route before detailed routing.
 3. `make signoff` from a clean checkout for a release, then

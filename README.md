@@ -166,9 +166,16 @@ there is no separate hierarchy to time across. Core 2,268.00 um square.
   sign-off command's 40 s guide, so the mutant check takes 12 minutes of CI.
 - **Record.** `runs/signoff.csv` was written by the sign-off command's
   `--record` in the whole run so-08, on its own views.
-- **CI.** `make ci` passed at 0821f05 in 21.7 minutes with an empty home
-  folder, beside the release run's fill, of which 12.4 minutes are the
-  design checks on 8 jobs; it took 28.5 minutes on 4 jobs.
+- **CI.** `make ci` runs two chains side by side: the RTL's (design
+  description, testbench, coverage and mutants on 8 jobs, then the testbench
+  in four states) and the netlist's and layout's (synthesis, layout through
+  detailed placement with the floorplan check and its bad inputs,
+  equivalence, early sign-off). `.ci/run` passed at 24500d2 in 14.5 minutes
+  with an empty home folder and nothing else running on this machine: 7
+  passed, 0 failed. One after the other the same steps took 22.9 minutes at
+  99b4986. The RTL chain sets the time, and in it the mutant check, 12.6
+  minutes, which follows the locked bench: its ten runs take 68 s, over the
+  sign-off command's 40 s guide.
 - **Hand-off.** `make handoff RUN=NAME` builds the views of the release
   database into `build/handoff/` with a manifest of checksums, and copies
   the SPEF of each corner from the sign-off's own extraction of the same
@@ -190,7 +197,7 @@ there is no separate hierarchy to time across. Core 2,268.00 um square.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design description and testbench on the RTL, the testbench in four states, synthesis, the layout through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, early sign-off of the constraints on the placed DEF |
+| `make ci` | the test command, in two chains side by side: design description, testbench, coverage and mutants on the RTL, then the testbench in four states; and synthesis, the layout through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, early sign-off of the constraints on the placed DEF |
 | `make synth` | synthesis to `build/syn/lippe_irt.v` |
 | `make layout` | floorplan, pad ring, macros, power grid, scan, placement, spares, picture and floorplan check |
 | `make signoff` | every stage to the final GDS and views, then the sign-off command, the project's own checks with their logs, and each check on its bad input, the counter race on four faulty copies of the RTL among them |
