@@ -1336,9 +1336,10 @@ rings of about 2.3 um. Two rings of 3 um would bring the ring's depth to
 332.64 um (11 x 30.24 um) and allow a core of 2,056.32 um in a die of
 2,721.60 um (7,407,106 um2). The ring's width also sets the IR drop, which
 sign-off measured at 0.48% of the rail with the 10 um rings in release 2.0,
-and a narrower ring was not analysed for release 3.0. Release 3.0 keeps the
-rings and the 362.88 um depth, and the narrower ring stays an open
-improvement.
+and a narrower ring's drop was not analysed. Run gr-04 laid out that outline
+once with the release 3.0 arrangement (run RING): its global routes still
+ended 1 and 2 tracks over after repair, so the extra 30.24 um of core did not
+clear the overflow either. The flow keeps the rings and the 362.88 um depth.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -198,6 +198,11 @@ named above).
      - S1 with the reference stage updating the global-route stage's routes
        incrementally instead of routing afresh
      - 0, 0, 4 (one route)
+   * - RING
+     - S1 with core rings of 3 um instead of 10 um (ring 332.64 um deep), a
+       core of 2,056.32 um in a die of 2,721.60 um (7,407,107 um2, 63.7% at
+       the start), the 30.24 um gained spread over the gap and the band
+     - 0, 1, 0, 2
 
 S1, the flow as committed, routed in detail with no violation and no
 antenna net in 14 s. The back end's own extraction gives setup +0.406 ns
@@ -233,7 +238,7 @@ Decision
 The three arrangements that differ in topology all miss the die goal at a
 square outline with every target held: B and C by thousands of tracks of
 global route overflow, and A, the nearest, in every one of its 41 runs
-(A, A', A'' and the 38 refinements above), by 1 to 4 tracks in its best
+(A, A', A'' and the 38 refinements above, RING aside), by 1 to 4 tracks in its best
 variants, though its detailed routes are clean. Global routing with no
 overflow against the derived capacity is the gate that detailed routing
 starts from, so no release is cut at this outline. Release 2.0 stays the
