@@ -1226,21 +1226,21 @@ which is a change of the plan's macro rules rather than of the outline.
 Release 3.0: a square die at 85%
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 3.0 carries release 2.0's function on a square die of at most
-7,618,000 um2. It is a derivative with an outline of its own. The starting
+Release 3.0 was to carry release 2.0's function on a square die of at most
+7,618,000 um2, as a derivative with an outline of its own. The starting
 utilization of 53% set release 1.0's outline at RTL freeze and stays with
 releases 1.0 to 2.0, and no square die under the goal can keep it: the
-2,692,592 um2 of cells and SRAM at 53% need release 1.0's core. Release 3.0
-therefore starts at 65.6%, and holds every other target of this
-specification.
+2,692,592 um2 of cells and SRAM at 53% need release 1.0's core. The
+derivative therefore starts at 65.6%, and must hold every other target of
+this specification.
 
 - The goal gives a side of at most 2,760.07 um.
 - The pad ring takes 362.88 um on each side (section "Pad ring"), so the
   core is at most 2,034.31 um across, and 2,026.08 um (67 x 30.24 um) on
   the site and row grid.
 - The die is 2,751.84 um square, 7,572,623 um2, 84.5% of release 1.0's.
-- The release synthesis fills 65.6% of the core: 1,237,626 um2 of cells and
-  1,454,966 um2 of SRAM in 4,104,999 um2.
+- Release 2.0's synthesis fills 65.6% of the core: 1,237,626 um2 of cells
+  and 1,454,966 um2 of SRAM in 4,104,999 um2.
 
 Scan replacement, the reset and scan-enable trees, repair and the spare cells
 take the core to 74.3% at detailed placement (run gr-04), against about 59%
@@ -1251,8 +1251,8 @@ This outline was built with three macro arrangements of different topology
 a violation and meets timing in the trial, but in every one of its 41 runs
 at least one of the four global routes ended over the derived capacity at
 the inner ends of the schedule SRAMs, by 1 to 4 tracks in its best variants,
-and the global route's overflow is the gate that
-detailed routing starts from. At 65.6% the global placer already spreads the
+and the global route's overflow is the gate that detailed routing starts
+from. At 65.6% the global placer already spreads the
 cells at the least density the rows allow (0.62), so no placement setting
 has room to thin them there. The die goal is therefore missed again, release
 2.0 stays the product, and the flow keeps this outline and arrangement as
