@@ -56,7 +56,12 @@ That is the gate that detailed routing starts from, so no release 3.0 was
 cut: release 2.0 stays the product, and the die goal stays in `tb/pending`
 with its best square figure. Build release 2.0 from its commit, as the table
 below says; `make signoff` on the main build signs off the candidate, whose
-route-overflow check fails.
+route-overflow check fails. A sign-off of the candidate at 24500d2 (run
+so-09, `runs/so-09.rst`, not a release) passed every check it finished,
+LVS, slack in every mode and corner, electrical, IR (0.40% / 0.33%),
+gate-level simulation and mutants among them, with routing open on the
+`tool:` row; its DRC had not finished when it was recorded. The candidate's
+layout is `doc/layout_candidate.png`.
 
 ## Releases
 
