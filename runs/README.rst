@@ -267,11 +267,11 @@ hold repair.
      - 59,569 synthesized; die 7,572,623 um2; 74.3% placed
      - `gr-04 <gr-04.rst>`_
    * - so-09
-     - release 3.0 candidate, make signoff at 24500d2 (not a release); every finished check passed, routing open on the tool row, DRC unfinished at recording
+     - release 3.0 candidate, make signoff at 24500d2 (not a release): SIGNOFF FAIL on drc (fill density GFil.g, M2Fil.h), goals (pending row) and record; routing open on the tool row
      - closed (sign-off slack, 63 of 63)
      - 0
      - closed (sign-off slack)
      - 0 / 0 at global route, 2 / 2 in the reference stage (own check fails)
-     - LVS 26 of 26; DRC not finished at recording
+     - LVS 26 of 26; DRC 3 of 5 (two fill density rules)
      - die 7,572,623 um2
      - `so-09 <so-09.rst>`_

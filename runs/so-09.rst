@@ -4,7 +4,8 @@ so-09: sign-off of the release 3.0 candidate (not a release)
 Run so-09 is ``make signoff`` from a clean checkout at 24500d2, the square
 die of 2,751.84 um with the edge-row arrangement of run gr-04 (the layout of
 its run S1). It was run to learn which targets the candidate holds besides
-the global-route gate that it misses. It is not a release run and wrote no
+the global-route gate that it misses. Besides that gate, it misses two fill
+density rules of DRC. It is not a release run and wrote no
 record.
 
 Results
@@ -33,10 +34,23 @@ Results
      - open on ``top_layer``, the ``tool:`` row of ``tb/pending`` (the 56
        bond pads counted as signal shapes)
    * - drc
-     - still running when this record was written, 2 h 20 min into the
-       sign-off; its result, and the command's verdict, are not known here
+     - FAIL, 3 of 5: global GatPoly density under 15% (GFil.g, 1 marker) and
+       Metal2 coverage under 25% in three 800 x 800 um windows (M2Fil.h),
+       so the fill stage, sized for release 2.0's die, falls short on the
+       smaller one
+   * - goals
+     - FAIL on the pending row only: the die of 7,572,623 um2 meets the goal,
+       so the command asks for the ``tb/pending`` row to be removed; it stays
+       because the candidate is not released
+   * - record
+     - FAIL against release 2.0's recorded figures (die, core area, wire
+       length), as expected for another outline; nothing was recorded
 
-The project's own route-overflow check fails on this layout: the reference
+The command printed SIGNOFF FAIL: 26 passed; failed drc, goals and record;
+open routing. Figures: power 93.2 mW, setup slack +0.530 ns, hold slack
++0.075 ns, wire length 6.02 m. The project's checks then ran: scan shift
+through the four chains passed (4,004/4,004/4,004/4,003). The project's own
+route-overflow check fails on this layout: the reference
 stage's two global routes end 2 tracks over the derived capacity (run gr-04,
 S1). That is why no release was cut.
 

@@ -57,10 +57,12 @@ cut: release 2.0 stays the product, and the die goal stays in `tb/pending`
 with its best square figure. Build release 2.0 from its commit, as the table
 below says; `make signoff` on the main build signs off the candidate, whose
 route-overflow check fails. A sign-off of the candidate at 24500d2 (run
-so-09, `runs/so-09.rst`, not a release) passed every check it finished,
-LVS, slack in every mode and corner, electrical, IR (0.40% / 0.33%),
-gate-level simulation and mutants among them, with routing open on the
-`tool:` row; its DRC had not finished when it was recorded. The candidate's
+so-09, `runs/so-09.rst`, not a release) printed SIGNOFF FAIL: LVS, slack in
+every mode and corner, electrical, IR (0.40% / 0.33%), gate-level
+simulation and mutants passed, but DRC failed two fill density rules
+(GatPoly globally, Metal2 in three 800 um windows) that the fill stage,
+sized for release 2.0's die, does not meet on the smaller one; routing stays
+open on the `tool:` row. The candidate's
 layout is `doc/layout_candidate.png`.
 
 ## Releases
