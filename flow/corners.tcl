@@ -77,29 +77,12 @@ proc open_corners {name {corners {slow fast}} {propagated 1}} {
   protect_delay_cells
 }
 
-# Leave the capture registers' reset removal to the reference stage
-# Without the references' latency, which only that stage sets, the removal check at these registers
-# reads a miss of about 4 ns that is not there, and hold repair after the tree put six delay cells in
-# front of each branch. The reference stage times it with that latency and delays each branch by what
-# it then misses.
-proc leave_capture_removal {} {
-  set_false_path -hold -to [get_pins -hierarchical u_core.u_rmii_rx*.capture_*/RESET_B]
-}
-
 # Keep the reference delay cells, the transmit delay cells and their nets from repair
 # The resizer takes them for plain buffers and would remove them, and the mark is not kept in the database.
 proc protect_delay_cells {} {
   set cells [get_cells -quiet -hierarchical *_delay.u_stage*]
   if {[llength $cells] == 0} {
     error "no reference delay cells found"
-  }
-  # Keep repair off the capture registers' reset branches
-  # Hold repair before the reference stage pads them for a removal miss that the reference's own
-  # latency, which only that stage times, does not have. The reference stage sizes their delay.
-  set repeaters [get_cells -quiet capture_reset_*]
-  if {[llength $repeaters]} {
-    set_dont_touch $repeaters
-    set_dont_touch [get_nets -of_objects [get_pins -of_objects $repeaters -filter "direction == output"]]
   }
   set window_cells [get_cells -quiet tx_window_*]
   set cells [concat $cells [get_cells -quiet reference_reset_*]]

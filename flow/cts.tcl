@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 open_corners 8_placed {slow fast} 0
-leave_capture_removal
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

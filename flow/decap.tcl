@@ -22,8 +22,7 @@ foreach name $decap_cells {
   set master [[ord::get_db] findMaster $name]
   lappend cell_weights $name [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
 }
-# Later repair only takes free area, which raises the share, so the margin is small.
-set target [expr {($decap_share + 0.005) * $free_area}]
+set target [expr {($decap_share + 0.02) * $free_area}]
 log_step [format "insert %.0f um2 of decap" $target]
 analyze_power_grid -net VDD
 insert_decap -target_cap $target -cells $cell_weights -net VDD

@@ -34,6 +34,20 @@ if {$utilization > $core_utilization_max} {
     $core_width $core_height [expr {100.0 * $core_utilization_max}]]
 }
 
+# Check that the macro columns fit: two banks side by side with the strips and a centre channel,
+# and the stack of bank, channel, schedule, centre band, descriptor, channel and bank
+set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_1024x64_c2_bm_bist]
+set sched_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set desc_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
+set bank_width [to_um [$bank_master getWidth]]
+set least_width [expr {2 * ($macro_strip + $bank_width) + $macro_min_gap}]
+set least_height [expr {2 * [to_um [$bank_master getHeight]] + [to_um [$sched_master getHeight]] \
+  + [to_um [$desc_master getHeight]] + $macro_channel_north + $macro_channel_south + 2 * $macro_edge_channel \
+  + 2 * $macro_min_gap}]
+if {$core_width < $least_width || $core_height < $least_height} {
+  error [format "core %.2f x %.2f um is below the macro arrangement (%.2f x %.2f um)" $core_width $core_height $least_width $least_height]
+}
+
 # Lay out die, core and rows
 set core_offset [expr {$seal_ring_offset + $bond_pad_size + $pad_depth + $ring_channel}]
 set die_width [expr {$core_width + 2 * $core_offset}]

@@ -82,12 +82,6 @@ layout-check-fails: $(LAYOUT_BUILD)/8_placed.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_BUILD)/wide_die.def --settings flow/settings.tcl \
 	  > $(LAYOUT_BUILD)/wide_die.log
 	grep 'FAIL  die ' $(LAYOUT_BUILD)/wide_die.log
-	awk '$$1 == "DIEAREA" { $$7 = 2993760; $$8 = 2993760 } { print } \
-	  $$1 == "ROW" && !added { print "ROW ROW_release_2_0 CoreSite 362880 2627100 N DO 4725 BY 1 STEP 480 0 ;"; added = 1 }' \
-	  $< > $(LAYOUT_BUILD)/release_2_0_core.def
-	! $(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_BUILD)/release_2_0_core.def --settings flow/settings.tcl \
-	  > $(LAYOUT_BUILD)/release_2_0_core.log
-	grep 'FAIL  core 2268.00 x 2268.00 um' $(LAYOUT_BUILD)/release_2_0_core.log
 
 layout-clean:
 	rm -rf $(LAYOUT_BUILD)

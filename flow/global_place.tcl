@@ -40,28 +40,11 @@ foreach inst [find_macros] {
 }
 log_step "$zones corner zones held to a cell density of $corner_density%"
 
-# Hold the edge channels and the gaps between the banks to a low density
-set corner_blockages [$block getBlockages]
-foreach zone_box $edge_zones {
-  lassign $zone_box left bottom right top
-  create_blockage -region [list [expr {[to_um [$core xMin]] + $left}] [expr {[to_um [$core yMin]] + $bottom}] \
-    [expr {[to_um [$core xMin]] + $right}] [expr {[to_um [$core yMin]] + $top}]] -max_density $edge_zone_density
-}
-log_step "[llength $edge_zones] edge zones held to a cell density of $edge_zone_density%"
-
 # Spread the cells, weighting nets by timing
 # Without the weights the placed core_clk slack fell from +1.2 ns to -0.4 ns and global routing
 # overflowed by 2,185 tracks instead of 35.
 log_step "global placement"
 global_placement -timing_driven -density $place_density
-
-# Take the edge zones off again, so that the pads' first cells can be legalized in front of their pads
-# Left in, they kept the first cells of the north and south pads 150 to 500 um away.
-foreach blockage [$block getBlockages] {
-  if {$blockage ni $corner_blockages} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 
 # Return the point of the core in front of a pad's core pin
 proc in_front_of {pin} {

@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 open_corners 10_shift {slow fast} 1
-leave_capture_removal
 
 # Route signals and clocks on Metal2 to Metal5
 # Metal2 carries the cells' pin access, so its capacity is cut most.

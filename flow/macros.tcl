@@ -10,26 +10,81 @@ set core_bottom [to_um [$core yMin]]
 set core_right [to_um [$core xMax]]
 set core_top [to_um [$core yMax]]
 
-# Place each SRAM where the arrangement puts it
-set row_height 3.78
-set macros [find_macros]
-if {[llength $macros] != [dict size $macro_places]} {
-  error "[llength $macros] SRAMs in the netlist, [dict size $macro_places] in the arrangement"
+# Return a coordinate on the site grid
+proc snap_x {x} {
+  global track_pitch_x
+  return [expr {round($x / $track_pitch_x) * $track_pitch_x}]
 }
-foreach inst $macros {
+
+# Place one SRAM by its role
+# West macros keep the west strip free, east ones the east strip. Descriptor memories line up with
+# the inner edge of their banks, next to the queue managers in the centre band.
+proc place_sram {inst} {
+  global core_left core_bottom core_right core_top
+  global macro_strip macro_channel_north macro_channel_south macro_edge_channel
   set name [$inst getName]
-  if {![dict exists $macro_places $name]} {
-    error "SRAM $name has no place in the arrangement"
+  set master [$inst getMaster]
+  set width [to_um [$master getWidth]]
+  set height [to_um [$master getHeight]]
+  set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_1024x64_c2_bm_bist]
+  set bank_width [to_um [$bank_master getWidth]]
+  set bank_height [to_um [$bank_master getHeight]]
+
+  if {[regexp {u_fbank([0-3])} $name -> index]} {
+    set west [expr {$index < 2}]
+    set north [expr {$index % 2 == 0}]
+    if {$north} {
+      set y [expr {$core_top - $macro_edge_channel - $height}]
+    } else {
+      set y [expr {$core_bottom + $macro_edge_channel}]
+    }
+    set outer 1
+  } elseif {[regexp {u_sched([01])} $name -> index]} {
+    set west [expr {$index == 0}]
+    set north 1
+    set y [expr {$core_top - $macro_edge_channel - $bank_height - $macro_channel_north - $height}]
+    set outer 1
+  } elseif {[regexp {u_desc([01])} $name -> index]} {
+    set west [expr {$index == 0}]
+    set north 0
+    set y [expr {$core_bottom + $macro_edge_channel + $bank_height + $macro_channel_south}]
+    set outer 0
+  } else {
+    error "SRAM $name has no place in the floorplan"
   }
-  lassign [dict get $macro_places $name] offset_x offset_y orient
-  if {$orient ni {R0 MX}} {
-    error "SRAM $name at $orient: only R0 and MX keep its supply pins upright"
+
+  # Face the pins (bottom edge at R0) to the channel: south in the north half, north in the south half
+  if {$north} {
+    set orient R0
+  } else {
+    set orient MX
   }
-  set x [expr {$core_left + round($offset_x / $track_pitch_x) * $track_pitch_x}]
-  set y [expr {$core_bottom + round($offset_y / $row_height) * $row_height}]
-  log_step [format "place %s (%s) at %.2f %.2f %s" $name [[$inst getMaster] getName] $x $y $orient]
+
+  if {$west} {
+    if {$outer} {
+      set x [expr {$core_left + $macro_strip}]
+    } else {
+      set x [expr {$core_left + $macro_strip + $bank_width - $width}]
+    }
+  } else {
+    if {$outer} {
+      set x [expr {$core_right - $macro_strip - $width}]
+    } else {
+      set x [expr {$core_right - $macro_strip - $bank_width}]
+    }
+  }
+  set x [snap_x $x]
+  log_step [format "place %s (%s) at %.2f %.2f %s" $name [$master getName] $x $y $orient]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
+}
+
+set macros [find_macros]
+if {[llength $macros] != 8} {
+  error "expected 8 SRAMs, found [llength $macros]"
+}
+foreach inst $macros {
+  place_sram $inst
 }
 
 # Check the gaps between macros and the core edge
@@ -55,8 +110,10 @@ foreach first $macros {
 # Keep cells a halo away from the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Leave the channel between SRAMs of one height without rows where the arrangement asks for it
-# Rows there bring the grid's via stacks and cells whose own wires compete with the wires passing.
+# Leave the centre channel beside the schedule and descriptor SRAMs without rows
+# All vertical wiring past these macro rows runs in the centre channel and the strips. Rows there
+# bring the grid's via stacks from Metal1 to TopMetal1, which take about half the vertical tracks
+# of their gcell, and cells whose own wires compete with the wires passing through.
 proc clear_channel_rows {west east} {
   global macro_halo
   set west_box [$west getBBox]
@@ -77,8 +134,8 @@ proc clear_channel_rows {west east} {
     [$west getName] [$east getName] [to_um $y_low] [to_um $y_high]]
 }
 
-foreach pair $macro_rowless_pairs {
-  clear_channel_rows {*}[lmap name $pair {$block findInst $name}]
+foreach kind {sched desc} {
+  clear_channel_rows [$block findInst u_core.u_${kind}0.u_macro] [$block findInst u_core.u_${kind}1.u_macro]
 }
 
 # Widen the halo along each pin edge

@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -verbose -congestion_report_file $build_dir/reports/reference_route_congestion.rpt
+global_route -verbose
 estimate_parasitics -global_routing
 set_forwarded_latency
 log_slack "global routes, references timed"
@@ -36,7 +36,6 @@ foreach port {0 1 2 3} {
   set slack [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
   set stages [expr {$slack >= $reference_hold_margin ? 0 : int(ceil(($reference_hold_margin - $slack) / $reset_delay_stage_ns))}]
   log_step [format "port %d: reset removal slack %.3f ns at the capture registers, %d delay cells" $port $slack $stages]
-  unset_dont_touch [get_nets -of_objects $pins]
   for {set stage 0} {$stage < $stages} {incr stage} {
     insert_buffer -buffer_cell $reset_delay_cell -load_pins $pins -load_pins_on_diff_nets \
       -buffer_name reference_reset_${port}_$stage -net_name reference_reset_${port}_$stage

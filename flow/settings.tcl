@@ -32,16 +32,19 @@ set setup_uncertainty 0.3
 # Floorplan
 # The outline is given as a core width and height, each a multiple of 30.24 um, the least common
 # multiple of the site width (0.48 um) and the row height (3.78 um), so that rows and sites end
-# exactly on the core edge. The specification's section "Die and core size" derives it.
+# exactly on the core edge. The specification's floorplan section derives it and gives the outlines
+# that were tried below it: with release 1.0's width of 2,268.00 um every core height from 1,814.40 um
+# (a die of 7,604,629 um2, 85% of release 1.0's) to 2,177.28 um left global routing over the adjusted
+# capacity, so release 2.0 keeps release 1.0's square core.
 set core_step 30.24
-# The floorplan stops on a die above this area (the release's ceiling)
-set die_area_max 7618000
+# The floorplan stops on a die above this area (the specification's ceiling)
+set die_area_max 8962600
 
-# Outline: core 2,026.08 um square (67 x 30.24 um), die 2,751.84 um square (7,572,623 um2)
-set core_width_fixed 2026.08
-set core_height_fixed 2026.08
+# Outline: core 2,268.00 um square (75 x 30.24 um), die 2,993.76 um square (8,962,599 um2)
+set core_width_fixed 2268.00
+set core_height_fixed 2268.00
 # The synthesized cells and the SRAMs may fill at most this share of the core when it is drawn
-set core_utilization_max 0.66
+set core_utilization_max 0.53
 set site CoreSite
 
 # Pad ring depth from the die edge: seal ring 70 um, bond pad 70 um, pad cell 180 um, then
@@ -105,22 +108,20 @@ set pads_south {
 }
 
 # Macros
-# Each SRAM's lower-left corner from the core's lower-left corner (um) and its orientation. The
-# places are snapped to the site width and row height. R0 puts the pins on the south edge, MX on
-# the north edge. The specification's section "Macro placement" derives the arrangement.
-set macro_places {
-  u_core.u_fbank0.u_macro {208.32 1655.64 R0}
-  u_core.u_fbank2.u_macro {1033.44 1655.64 R0}
-  u_core.u_fbank1.u_macro {208.32 34.02 MX}
-  u_core.u_fbank3.u_macro {1033.44 34.02 MX}
-  u_core.u_sched0.u_macro {140.16 597.24 MX}
-  u_core.u_sched1.u_macro {960.00 1239.84 R0}
-  u_core.u_desc0.u_macro {140.16 1069.74 R0}
-  u_core.u_desc1.u_macro {1469.28 846.72 MX}
-}
-# Pairs of SRAMs at one height whose channel between them has no rows
-set macro_rowless_pairs {}
-set macro_edge_channel 34
+# Logic strips between the core edge and the macros hold each port's lanes beside its pads.
+# Because the SRAMs block Metal2 to Metal4, the strips and the centre channel between the two
+# macro columns carry all vertical wiring past the banks. Global routing overflowed in the east
+# strip (270 tracks) with strips of 120 um, and in the centre channel between the schedule
+# SRAMs (737 tracks, strips clear) with strips of 200 um. At 160 um the overflow is about 20
+# tracks and the centre channel is about 350 um wide.
+# The north and south banks stand 60 um off the core's top and bottom edges. Flush with the
+# edge, they left the pads above and below them no room for their first cells: the input buffer
+# of spi_mosi landed 400 um away under u_fbank0, and the MOSI setup, with 2.5 ns inside the chip,
+# missed by 0.66 ns at placement.
+set macro_strip 160
+set macro_edge_channel 60
+set macro_channel_north 150
+set macro_channel_south 150
 set macro_min_gap 40
 set macro_halo 10
 set pin_edge_halo 20
@@ -145,13 +146,10 @@ set macro_strap_pitch 40.0
 set macro_strap_edge 10.0
 
 # Routing layers
-# The global router takes the macros, the pads and the grid's via stacks and Metal5 straps off each
-# layer's tracks itself. The adjustments take off what it cannot see, the cells' pin access, and are
-# derived in the specification (section "Global routing capacity"): Metal2 loses one track to each
-# pin's via from Metal1 and Metal3 one to each via from Metal2, at 0.31 pins a site in full rows.
+# The capacity cuts follow the kit's crowding: Metal2 carries the cells' pin access.
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
-set route_adjustments {Metal2 0.59 Metal3 0.41 Metal4 0 Metal5 0}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Scan
 set scan_map {
@@ -169,11 +167,10 @@ set scan_sync_pattern {*sync_stage1*}
 
 # Spare cells
 # Groups on a square grid of at most 230 um pitch put every point of the core within 163 um of one.
-# Groups are added where logic or a row lies over 150 um from the grid. The check measures from
-# each group's centre after legalization, which lay up to 45 um further than the grid point, against
-# the specification's 200 um.
+# Groups are added where logic lies over 180 um from the grid. Both keep room in hand for
+# legalization against the specification's 200 um: at 250 um the farthest instance was 187 um away.
 set spare_pitch 230
-set spare_reach 150
+set spare_reach 180
 # A group takes the first cells of this list, as many as 1% of the logic allows.
 set spare_group {
   sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_dfrbpq_1
@@ -188,36 +185,23 @@ set tree_buffer sg13g2_buf_4
 set tree_inverter sg13g2_inv_2
 set tree_fanout 8
 set tree_least_loads 64
-# The capture registers' reset branches start at the functional reset's mux
-set capture_reset_root u_core.u_test_control.u_func_reset.u_cell
-set capture_reset_tap sg13g2_buf_8
-set capture_reset_buffer sg13g2_buf_4
-set capture_reset_spacing 350
 
 # Placement
 # Cells within four gates of an input pad, up to eight registers, are moved beside the pad.
 set capture_depth 4
 set capture_registers 8
-# The cells take 48% of the rows at the start, and scan replacement 52% by global placement, so the
-# target density is 0.6. Scan, trees, repair and spares take the starting 65.6% of the core to
-# 74.3% at detailed placement; the limit leaves the clock tree, hold buffers and decap room.
-set place_density 0.60
+# At a target density of 0.6 the densest spot of the centre band needed 110% of what detailed
+# routing can fill at global routing. At 0.5 it needs 101%, for 7% more wire and the same slack.
+# Scan, repair and spares take the starting 53% to about 59% here; the limit leaves the
+# clock tree, hold buffers and decap room before routing.
+set place_density 0.50
 # Around each inner macro corner, three squares of this side outside the macro are held to this
-# cell density, in percent, so that the wires that turn round the corner find tracks there.
+# cell density, in percent. A side of 75 um closes the 150 um north and south channels at their ends.
+# At 100 um the cells pushed out of the corners filled the crossing of the north channels with the
+# centre channel, which then overflowed by 116 tracks.
 set corner_zone 75
 set corner_density 30
-set place_utilization_max 0.75
-# Regions of the core held to a low cell density at global placement, as {left bottom right top}
-# from the core's lower-left corner (um). The edge channels behind the bank rows and the gaps
-# between the banks keep the pads' first cells. General logic placed there sent its wires to the
-# centre through the gap between the banks, and global routing overflowed there by 479 tracks.
-set edge_zone_density 10
-set edge_zones {
-  {208.32 1992.10 1817.92 2026.08}
-  {992.80 1655.64 1033.44 1992.10}
-  {208.32 0 1817.92 34.02}
-  {992.80 34.02 1033.44 370.48}
-}
+set place_utilization_max 0.65
 
 # Picture
 set picture_width 1000

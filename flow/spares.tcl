@@ -6,6 +6,7 @@ open_stage 6_scan_stitch
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
+set clearance [expr {$macro_halo + 5.0}]
 
 # Count the logic instances
 set logic {}
@@ -16,44 +17,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Return a point moved out of any macro it falls on, to the nearest side with room for a group
-# A group is a row of cells about 45 um long, so it needs that much room beside a macro, and it
-# must clear the pin-edge keep-out above or below one. A gap between two banks is narrower, and a
-# group put there, or on a keep-out, was split across the macro.
+# Return a point moved out of any macro it falls on, to the nearest free edge
 proc clear_of_macros {x y} {
-  global macro_halo pin_edge_halo
-  set boxes {}
-  set reach_y [expr {$macro_halo + $pin_edge_halo + 5}]
+  global clearance
   foreach inst [find_macros] {
     set box [$inst getBBox]
-    lappend boxes [list [expr {[to_um [$box xMin]] - $macro_halo - 50}] [expr {[to_um [$box yMin]] - $reach_y}] \
-      [expr {[to_um [$box xMax]] + $macro_halo + 5}] [expr {[to_um [$box yMax]] + $reach_y}]]
-  }
-  set inside {}
-  foreach box $boxes {
-    lassign $box left bottom right top
+    set left [expr {[to_um [$box xMin]] - $clearance}]
+    set right [expr {[to_um [$box xMax]] + $clearance}]
+    set bottom [expr {[to_um [$box yMin]] - $clearance}]
+    set top [expr {[to_um [$box yMax]] + $clearance}]
     if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      set inside $box
-      break
-    }
-  }
-  if {$inside eq ""} {
-    return [list $x $y]
-  }
-  lassign $inside left bottom right top
-  set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-    [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
-  foreach move [lsort -real -index 0 $moves] {
-    lassign $move distance move_x move_y
-    set free 1
-    foreach box $boxes {
-      lassign $box left bottom right top
-      if {$move_x > $left && $move_x < $right && $move_y > $bottom && $move_y < $top} {
-        set free 0
-      }
-    }
-    if {$free} {
-      return [list $move_x $move_y]
+      set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      set best [lindex [lsort -real -index 0 $moves] 0]
+      return [lrange $best 1 2]
     }
   }
   return [list $x $y]
@@ -103,39 +80,6 @@ foreach inst $logic {
     [expr {round([to_um [expr {([$box yMin] + [$box yMax]) / 2}]] / 10.0) * 10}]]
   dict set points $key 1
 }
-
-# Count the core side of every signal pad as logic too
-# The pads' buffers and antenna cells that repair adds later stand there, and in a gap between
-# two banks they were 400 um from the nearest group.
-foreach pad [$block getInsts] {
-  if {![[$pad getMaster] isPad]} {
-    continue
-  }
-  foreach pin_name {p2c c2p} {
-    set iterm [$pad findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {min(max([to_um $pin_x], $core_left + 5), $core_right - 5)}]
-    set y [expr {min(max([to_um $pin_y], $core_bottom + 5), $core_top - 5)}]
-    dict set points [list [expr {round($x / 10.0) * 10}] [expr {round($y / 10.0) * 10}]] 1
-  }
-}
-
-# Count every row as logic too, sampled at its middle and every 60 um along it
-# Repair and the trees put cells on any row later, and a buffer that repair put in the gap between
-# two banks stood 221 um from the nearest group.
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set left [to_um [$box xMin]]
-  set right [to_um [$box xMax]]
-  set y [expr {round([to_um [expr {([$box yMin] + [$box yMax]) / 2}]] / 10.0) * 10}]
-  dict set points [list [expr {round(($left + $right) / 20.0) * 10}] $y] 1
-  for {set x $left} {$x < $right} {set x [expr {$x + 60.0}]} {
-    dict set points [list [expr {round($x / 10.0) * 10}] $y] 1
-  }
-}
 set points [dict keys $points]
 
 # Add groups where logic lies beyond reach of the grid
@@ -148,18 +92,8 @@ while {1} {
   }
   lassign $point x y
   lassign [clear_of_macros $x $y] x y
-  set site [list [expr {min(max($x, $core_left + 20), $core_right - 40)}] [expr {min(max($y, $core_bottom + 5), $core_top - 10)}]]
-  # Stack the group's cells in one column where the logic lies in a gap too narrow for a row of them
-  if {$site in $sites} {
-    set site [list {*}$point column]
-    if {$site in $sites} {
-      error [format "no spare group can reach logic at %.0f %.0f" {*}$point]
-    }
-    log_step [format "add a spare column at %.0f %.0f for logic %.0f um from the grid" {*}$point $worst]
-  } else {
-    log_step [format "add a spare group at %.0f %.0f for logic %.0f um from the grid" $x $y $worst]
-  }
-  lappend sites $site
+  lappend sites [list [expr {min(max($x, $core_left + 20), $core_right - 40)}] [expr {min(max($y, $core_bottom + 5), $core_top - 10)}]]
+  log_step [format "add a spare group at %.0f %.0f for logic %.0f um from the grid" $x $y $worst]
 }
 
 # Size the groups for about 1% of the logic instances
@@ -176,24 +110,13 @@ if {$clock_net eq "NULL"} {
   error "u_pad_clk drives no net"
 }
 
-# Place a spare cell of a group, along its row or up its column
-set row_height 3.78
-proc place_spare {inst x y shape offset} {
-  if {$shape eq "column"} {
-    $inst setLocation [to_dbu $x] [to_dbu [expr {$y + $offset}]]
-  } else {
-    $inst setLocation [to_dbu [expr {$x + $offset}]] [to_dbu $y]
-  }
-  $inst setPlacementStatus PLACED
-}
-
 # Build each group with its inputs tied low
 # A tie cell serves eight inputs at most, the kit's fanout limit.
 set tie_master [$db findMaster $spare_tie]
 set group 0
 set created 0
 foreach site $sites {
-  lassign $site x y shape
+  lassign $site x y
   set offset 0.0
   set tie_loads 8
   set ties 0
@@ -201,8 +124,9 @@ foreach site $sites {
     set master [$db findMaster $cell]
     set name "spare_${group}_$cell"
     set inst [odb::dbInst_create $block $master $name]
-    place_spare $inst $x $y $shape $offset
-    set offset [expr {$offset + ($shape eq "column" ? 2 * $row_height : [to_um [$master getWidth]] + 0.96)}]
+    $inst setLocation [to_dbu [expr {$x + $offset}]] [to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + [to_um [$master getWidth]] + 0.96}]
     incr created
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} {
@@ -215,8 +139,9 @@ foreach site $sites {
       if {$tie_loads == 8} {
         set tie_name "spare_${group}_tie_$ties"
         set tie [odb::dbInst_create $block $tie_master $tie_name]
-        place_spare $tie $x $y $shape $offset
-        set offset [expr {$offset + ($shape eq "column" ? 2 * $row_height : [to_um [$tie_master getWidth]] + 0.96)}]
+        $tie setLocation [to_dbu [expr {$x + $offset}]] [to_dbu $y]
+        $tie setPlacementStatus PLACED
+        set offset [expr {$offset + [to_um [$tie_master getWidth]] + 0.96}]
         set net [odb::dbNet_create $block "${tie_name}_low"]
         [$tie findITerm L_LO] connect $net
         set_dont_touch [get_cells $tie_name]

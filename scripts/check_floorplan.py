@@ -156,23 +156,23 @@ def main():
     check(utilization <= float(settings["place_utilization_max"]),
           f"placed utilization {100 * utilization:.1f}% is at most {100 * float(settings['place_utilization_max']):.0f}%")
 
-    # Macros: each at its place and orientation in the arrangement
+    # Macros: orientation, place, gaps and halos
     check(len(macros) == 8, f"{len(macros)} SRAMs placed")
-    places = settings["macro_places"]
-    places = dict(zip(places[0::2], (p.split() for p in places[1::2])))
-    check(sorted(places) == sorted(macros), f"the arrangement places exactly the {len(macros)} SRAMs of the design")
+    core_mid_x, core_mid_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
     for name in sorted(macros):
         orient = ORIENT_OF.get(comps[name][3], comps[name][3])
+        match = re.search(r"u_(fbank|sched|desc)(\d)", name)
+        kind, index = match.group(1), int(match.group(2))
+        west = index < 2 if kind == "fbank" else index == 0
+        north = index % 2 == 0 if kind == "fbank" else kind == "sched"
+        want = "R0" if north else "MX"
         left, bottom, right, top = box(name)
+        at_west, at_north = (left + right) / 2 < core_mid_x, (bottom + top) / 2 > core_mid_y
+        check(orient == want, f"{name} is at {orient}, wanted {want} (pins facing {'south' if want == 'R0' else 'north'})")
+        check(at_west == west and at_north == north,
+              f"{name} lies {'north' if at_north else 'south'}-{'west' if at_west else 'east'}")
         check(left >= core[0] - 0.01 and bottom >= core[1] - 0.01 and right <= core[2] + 0.01 and top <= core[3] + 0.01,
               f"{name} lies inside the core")
-        if name not in places:
-            continue
-        want_x, want_y, want = float(places[name][0]), float(places[name][1]), places[name][2]
-        check(orient == want, f"{name} is at {orient}, wanted {want} (pins facing {'south' if want == 'R0' else 'north'})")
-        check(abs(left - core[0] - want_x) < 0.01 and abs(bottom - core[1] - want_y) < 0.01,
-              f"{name} stands at {left - core[0]:.2f}, {bottom - core[1]:.2f} um in the core, "
-              f"the arrangement's {want_x:.2f}, {want_y:.2f} um")
     gap_least = min(max(box(b)[0] - box(a)[2], box(a)[0] - box(b)[2], box(b)[1] - box(a)[3], box(a)[1] - box(b)[3])
                     for a in macros for b in macros if a < b)
     check(gap_least >= float(settings["macro_min_gap"]), f"least gap between SRAMs {gap_least:.1f} um")
@@ -188,7 +188,7 @@ def main():
                 intruders += 1
     check(intruders == 0, f"{intruders} cells inside an SRAM halo of {halo:.0f} um")
 
-    # Keep-outs for routing: the pin-edge halos and the rowless channels between SRAMs
+    # Keep-outs for routing: the pin-edge halos and the centre channel beside the schedule and descriptor SRAMs
     pin_halo = float(settings["pin_edge_halo"])
     keep_outs = []
     for macro in macros:
@@ -197,11 +197,9 @@ def main():
             keep_outs.append((macro + " pin edge", (m[0] - halo, m[3], m[2] + halo, m[3] + pin_halo)))
         else:
             keep_outs.append((macro + " pin edge", (m[0] - halo, m[1] - pin_halo, m[2] + halo, m[1])))
-    pairs = settings["macro_rowless_pairs"]
-    pairs = [p.split() for p in pairs] if isinstance(pairs, list) else [pairs.split()] if pairs.strip() else []
-    for first, second in pairs:
-        west, east = sorted((box(first), box(second)))
-        keep_outs.append((f"channel between {first} and {second}",
+    for kind in ("sched", "desc"):
+        west, east = box(f"u_core.u_{kind}0.u_macro"), box(f"u_core.u_{kind}1.u_macro")
+        keep_outs.append((f"centre channel beside u_{kind}0 and u_{kind}1",
                           (west[2], min(west[1], east[1]) - halo, east[0], max(west[3], east[3]) + halo)))
     for label, area in keep_outs:
         inside = 0
