@@ -1060,3 +1060,91 @@ The models leave out the following, which the testbench covers.
 - Frames of 1 to 4 cycles in the pipeline model free the lane in the very
   cycles where the hazards lie, which real frames of at least 672 cycles only
   do after a discard.
+
+Change 2 (release 2.1)
+----------------------
+
+Release 2.1 lets a counter read clear the counts that it returns, selected by
+bit 3 of ``CONTROL`` (``READ_CLEAR``), so that a host no longer loses the
+events counted between a read and the write that clears (R42). The plan of
+the change was worked through before the RTL was changed, with the
+requirements, the release 2.0 interface description, specification and RTL,
+and the rows above. Four faults were shown, and the plan was changed for each.
+The runs named below are those of the change's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Release 2.0 software that reads a counter in two places loses counts
+       once reads clear. An interrupt handler reads ``DROPS`` to find the
+       port, and a statistics task reads and clears once a second, so the
+       handler's reads take counts that the task never sees. Once writes are
+       ignored, a write that clears the statistics at t0 followed by a read
+       10 s later also returns the events before t0.
+     - medium
+     - Clear-on-read is selected by ``READ_CLEAR``, which release 2.0
+       reserves and which resets to 0, so the release 2.0 rule holds until
+       software sets the bit.
+     - ``+test=read_clear_mode`` (reset value, and release 2.0's counter
+       behaviour with the bit at 0). ``+test=read_clear_race`` (writes with
+       data other than 0 at 0, and a write ignored at 1).
+   * - C2
+     - Software written for release 2.1 reads and never writes. On a release
+       2.0 part, which has the same ``ID``, its reads are running totals, so
+       its sums over-count: reads of 1,000, 2,000 and 3,000 sum to 6,000 for
+       3,000 events. The shared ``ID`` of R51 rested on a difference of one
+       core cycle, which no longer holds.
+     - high
+     - ``READ_CLEAR`` reads back 1 on release 2.1 and stays 0 on release 2.0,
+       so software writes it and reads it back before it relies on reads
+       that clear.
+     - ``+test=read_clear_mode`` (the bit written and read back). On release
+       2.0 no run reads the bit, and its 0 rests on the release 2.0 RTL,
+       which ties bit 3 of the ``CONTROL`` read data to 0.
+   * - C3
+     - ``RX_ERRORS`` with bad frames of 32 bytes at the minimum gap (52 bytes
+       on the wire, 4.16 us) reaches 0xFFFF in 0.273 s, inside the plan's one
+       read interval of 0.44 s, which rested on minimum good frames.
+       ``DROPS`` has several sources, so the frame rate of one port does not
+       bound it.
+     - medium
+     - The specification derives the longest read interval of each counter
+       from its fastest count rate (section "Counter reads (release 2.1)"),
+       and says that a read of 0xFFFF means at least 65,535 events. The
+       derivation gives 0.105 s for ``RX_ERRORS`` and ``TX_FRAMES``, 69.2 ms
+       for ``DROPS`` and 255 isochronous cycles for ``SCHED_MISS``.
+     - ``+test=counter_top`` (a counter taken to 0xFFFF, read and cleared).
+       The intervals are derived from the RTL, and no run measures a fastest
+       count rate.
+   * - C4
+     - The plan's "reads of other registers have no side effect" is false. A
+       ``TIME_LO`` read loads the holding register of ``TIME_HI``, and a
+       descriptor memory read pauses the free-list initialization for five
+       cycles. A test written from the sentence fails on both releases.
+     - low
+     - The specification says that no other read gains a side effect, and
+       names the two that stay.
+     - The two effects that stay: ``+test=spi`` (step timer) and
+       ``+test=reset`` (step free list). No run checks that the other reads
+       have no effect.
+
+The other cases were worked through and found sound. A read that meets a
+count returns the value before it and leaves 1, 0xFFFF included. The SPI handshake holds the read
+word about 7 core cycles after the last address bit, against 40 available at
+20 MHz. A transfer cut before its last address bit makes no request. The clear
+decodes all six index bits with the register region, so other addresses and
+memory words clear nothing. The enable of the clock gates that synthesis
+inserted includes the clear. BIST holds the counters in reset. The read strobe
+in place of the write strobe on the 20 clears takes a few cells against about
+700 spares, and adds one or two cells to a 10 ns path with no new clock
+crossing.
+
+A fresh review of the change as built follows, and its rows are added below
+as a table of their own.

@@ -88,8 +88,10 @@ Register map
 
 Registers are 32 bits wide and addressed by word over SPI. Reserved bits
 read 0 and ignore writes. Addresses not listed read 0 and ignore writes.
-Counters are 16 bits, count at most one event a cycle, stop at 0xFFFF, and
-clear when written (any value). A clear lasts one core cycle. The core takes a
+Counters are 16 bits, count at most one event a cycle and stop at 0xFFFF.
+While ``READ_CLEAR`` is 0 a counter clears when written (any value), as in
+release 2.0. While it is 1 (release 2.1) a counter clears when read, and a
+write to it is ignored. A clear lasts one core cycle. The core takes a
 read and a write of a register in the same way, one cycle after the request
 reaches it, so a read and a clear that reach the core together act in the same
 cycle. The read returns the count made before that cycle, and the clear
@@ -115,9 +117,13 @@ consecutive cycles, one each.
      - RW
      - 0
      - bit 0 ``switch_en`` (receive lanes accept frames), bit 1 ``timer_en``,
-       bit 2 ``sched_en`` (red phases follow the schedule), bits 7:4
-       ``port_en[3:0]``, bits 11:8 ``preempt[3:0]`` (link partner preemption
-       capable)
+       bit 2 ``sched_en`` (red phases follow the schedule), bit 3
+       ``READ_CLEAR`` (counter reads clear and counter writes are ignored),
+       bits 7:4 ``port_en[3:0]``, bits 11:8 ``preempt[3:0]`` (link partner
+       preemption capable). ``READ_CLEAR`` resets to 0 and is read and written
+       like the other bits on release 2.1. Release 2.0 reserves bit 3, so it reads 0 there
+       and ignores writes, and software that reads back 1 after writing 1
+       runs on release 2.1.
    * - 0x0002
      - ``STATUS``
      - R
@@ -195,28 +201,28 @@ consecutive cycles, one each.
        ``switch_en`` is 0
    * - 0x0020 + N
      - ``RX_FRAMES[N]``
-     - R, clear on write
+     - R, clear on write or read
      - 0
      - good frames received on port N
    * - 0x0024 + N
      - ``TX_FRAMES[N]``
-     - R, clear on write
+     - R, clear on write or read
      - 0
      - frames sent on port N (a fragmented frame counts once)
    * - 0x0028 + N
      - ``RX_ERRORS[N]``
-     - R, clear on write
+     - R, clear on write or read
      - 0
      - frames received with a CRC error, ``rx_er``, bad length or a bad
        fragment
    * - 0x002C + N
      - ``DROPS[N]``
-     - R, clear on write
+     - R, clear on write or read
      - 0
      - frames dropped for want of cells or descriptors, long held frames
    * - 0x0030 + N
      - ``SCHED_MISS[N]``
-     - R, clear on write
+     - R, clear on write or read
      - 0
      - cut-through entries skipped because no frame came in the window
    * - 0x0034 + N
@@ -254,6 +260,27 @@ consecutive cycles, one each.
      - bank B, word W at 0x8000 + 0x800 B + 2W (bits 31:0) and one higher
        (bits 63:32)
 
+With ``READ_CLEAR`` at 1 the sum of your reads of a counter equals its
+events as long as each read is completed and none returns 0xFFFF. A read of
+0xFFFF means at least 65,535 events. Read each counter within its longest
+read interval, measured between the core's fetches of two reads. The
+Lippe-IRT specification derives these intervals from each counter's fastest
+count rate in its section "Counter reads (release 2.1)".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counters
+     - Longest read interval
+   * - ``RX_FRAMES[N]``
+     - 0.440 s
+   * - ``TX_FRAMES[N]``, ``RX_ERRORS[N]``
+     - 0.105 s
+   * - ``DROPS[N]``
+     - 69.2 ms
+   * - ``SCHED_MISS[N]``
+     - 255 x ``CYCLE_LEN``, and at least 5.24 ms
+
 Where requests meet
 -------------------
 
@@ -278,11 +305,17 @@ Where requests meet
    * - counter
      - host clear and hardware count in one cycle
      - the counter ends at 1 from any value, 0xFFFF included, so the count of
-       that cycle is kept (release 1.0 ended at 0)
+       that cycle is kept (release 1.0 ended at 0); with ``READ_CLEAR`` at 1
+       the clear is the read
    * - counter
      - host read and hardware count in one cycle
      - the read returns the value before the count, and the next read
-       includes it
+       includes it; with ``READ_CLEAR`` at 1 the read also clears, so the
+       counter ends at 1 and the next read includes the count
+   * - counter
+     - ``CONTROL`` write of ``READ_CLEAR`` and a counter read or write
+     - never in one cycle, because the core takes one request at a time;
+       each counter access follows the last ``CONTROL`` write before it
    * - ``IRQ_STATUS``
      - host clear and a new event on the same bit in one cycle
      - the bit stays set

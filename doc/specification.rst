@@ -550,6 +550,277 @@ read fetch, including the wait for a memory slot, finishes within the dummy
 byte (400 ns at 20 MHz). The register and memory map is in the interface
 description.
 
+Counter reads (release 2.1)
+---------------------------
+
+Release 2.1 lets a counter read clear the counts that it returns, so that you
+can keep exact totals without a write after each read. Bit 3 of ``CONTROL``,
+``READ_CLEAR``, selects the rule for all 20 counters. It resets to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``READ_CLEAR``
+     - Counter read
+     - Counter write
+   * - 0
+     - returns the value and clears nothing
+     - clears the counter (any data), keeping a count made in the clear's
+       cycle
+   * - 1
+     - returns the value and clears the counts that it returns, keeping a
+       count made in the fetch cycle
+     - ignored
+
+With the bit at 0 the counters behave as in release 2.0, so software written
+for release 2.0 sees no change. With the bit at 1 the core fetches a read in
+one core cycle, the fetch cycle. The read returns the value that the counter
+held at the start of that cycle, and the counter ends the cycle at 0, or at 1
+if it counts in that cycle. The sum of your reads of a counter then equals the
+events that it counted, at any read rate, as long as every read is completed
+and no read returns 0xFFFF. A read takes the counts from every other reader,
+so only one part of your software should read the counters.
+
+The clear is the register read strobe, decoded with the counter's whole
+six-bit index and the register region, in place of the write strobe. Other
+registers, unused addresses and memory words therefore clear no counter, and
+the read data path returns the value from before the clear. No other read
+gains a side effect. A read of ``TIME_LO`` still loads the holding register of
+``TIME_HI``, and a read of a descriptor memory still pauses that side's
+free-list initialization (section Descriptor), as in release 2.0.
+
+To tell the releases apart, write 1 to ``READ_CLEAR`` and read ``CONTROL``
+back. Release 2.0 reserves the bit, ignores the write and reads 0. The write
+sets every field of ``CONTROL``, so write the other bits as you read them.
+After a chip reset the bit is 0 again. No counter counts after the reset
+until ``switch_en`` or ``sched_en`` is set, so if you set ``READ_CLEAR`` in the
+write that enables the switch, every count is made under the clear-on-read
+rule.
+
+A read's request leaves the SPI logic at the ``spi_sck`` rise that samples the
+last address bit, which is the 24th rise of the transfer (bit count 23).
+Counting from that rise, with the first ``core_clk`` edge after it as the
+first, the request leaves the synchronizer at the second edge, is taken at the
+third and decoded at the fourth. The fetch cycle ends at the fifth edge, where
+the read word is registered and the clear takes effect. The word is handed to
+the SPI logic at the sixth edge and leaves on ``spi_miso`` from the rise that
+samples the last dummy bit (the 32nd), 8 SCK periods or 40 core cycles later
+at 20 MHz. A write is taken in the same way from the rise that samples its last
+data bit (the 56th), so a write of ``CONTROL`` takes effect at the fifth edge
+after that rise. On silicon an SCK rise close to a core edge can be seen one
+edge later.
+
+Read interval
+~~~~~~~~~~~~~
+
+With the bit at 1, you must read each counter often enough that it never
+stops at 0xFFFF. If t is the shortest time between two counts, a counter can
+reach 0xFFFF 65,535 t after a fetch, because a count in the fetch cycle
+itself is kept, and the next count is lost. The longest read interval is
+therefore 65,535 t, measured between fetches. The rates below assume
+100 Mb/s (80 ns per byte), a 7-byte preamble with its start delimiter and the
+12-byte minimum gap, which add 20 bytes to every frame on the wire. The
+receive lanes check neither the preamble length nor the gap, so a link
+partner that shortens them fills ``RX_ERRORS``, and through forwarded
+fragments ``TX_FRAMES``, faster than this.
+
+- ``RX_FRAMES``. A good frame has 64 to 1,522 bytes, so it takes at least
+  84 bytes on the wire, 6.72 us. A preemptable frame counts once, at its last
+  fragment, and takes longer. 65,535 x 6.72 us = 0.440 s.
+- ``RX_ERRORS``. A frame counts as bad once its start delimiter has been
+  received, whatever its length, so the shortest bad frame ends at its
+  delimiter and takes 20 bytes, 1.60 us. A continuation with the wrong
+  fragment count has six preamble bytes, its delimiter and the count byte,
+  and also takes 20 bytes. A start fragment that interrupts a held frame counts
+  both frames, but the held fragment took 24 bytes of its own (its mCRC
+  included), so no port averages more than one count per 20 bytes.
+  65,535 x 1.60 us = 0.105 s. Bad frames of 32 bytes (52 bytes on the wire)
+  would take 0.273 s.
+- ``TX_FRAMES``. A transmit lane sends a 7-byte preamble and a delimiter before
+  every frame and keeps a 12-byte gap after it, so it counts at most one frame
+  per 20 bytes, 1.60 us, and 65,535 x 1.60 us = 0.105 s. It comes near that
+  only when it forwards short fragments in cut-through windows or sends local
+  entries shorter than 64 bytes. A port that
+  sends frames of at least 64 bytes, as every green frame is, counts at most
+  one per 84 bytes, and 0.440 s applies.
+- ``DROPS``. Port N's counter has three sources. A frame received on port N
+  that finds no free cell is dropped at most once, and the shortest frame that
+  reaches the store has 5 bytes after its delimiter, because the receive lane
+  holds back 4 bytes for the CRC check. It takes 25 bytes. A frame for port N
+  that finds no free descriptor, and a head frame that port N's gate discards,
+  are both good frames queued from the other three ports, each of which
+  delivers at most one per 84 bytes, and each frame is refused or discarded at
+  most once. The sum is 1/25 + 3/84 = 0.0757 drops per byte, one per
+  13.21 bytes or 1.057 us, and 65,535 x 1.057 us = 69.2 ms.
+- ``SCHED_MISS``. A miss is a cut-through entry whose window closes without a
+  frame. A port's list has at most 256 entries per isochronous cycle, and the
+  engine takes at least 8 core cycles for each entry (one to issue its read,
+  two for the SRAM and its output register, one each for the entry register,
+  the time register and the compare, one to open the window and one to close
+  it). 65,535 misses take 65,535 / 256 = 255.996 cycles. A fetch can fall
+  just before a cycle's misses, so the interval is 255 x ``CYCLE_LEN``, and
+  never less than 65,535 x 80 ns = 5.24 ms (255 ms at a 1 ms cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+     - Shortest time per count
+     - Longest read interval
+   * - 0x0020
+     - ``RX_FRAMES[0]``
+     - 6.72 us
+     - 0.440 s
+   * - 0x0021
+     - ``RX_FRAMES[1]``
+     - 6.72 us
+     - 0.440 s
+   * - 0x0022
+     - ``RX_FRAMES[2]``
+     - 6.72 us
+     - 0.440 s
+   * - 0x0023
+     - ``RX_FRAMES[3]``
+     - 6.72 us
+     - 0.440 s
+   * - 0x0024
+     - ``TX_FRAMES[0]``
+     - 1.60 us
+     - 0.105 s
+   * - 0x0025
+     - ``TX_FRAMES[1]``
+     - 1.60 us
+     - 0.105 s
+   * - 0x0026
+     - ``TX_FRAMES[2]``
+     - 1.60 us
+     - 0.105 s
+   * - 0x0027
+     - ``TX_FRAMES[3]``
+     - 1.60 us
+     - 0.105 s
+   * - 0x0028
+     - ``RX_ERRORS[0]``
+     - 1.60 us
+     - 0.105 s
+   * - 0x0029
+     - ``RX_ERRORS[1]``
+     - 1.60 us
+     - 0.105 s
+   * - 0x002A
+     - ``RX_ERRORS[2]``
+     - 1.60 us
+     - 0.105 s
+   * - 0x002B
+     - ``RX_ERRORS[3]``
+     - 1.60 us
+     - 0.105 s
+   * - 0x002C
+     - ``DROPS[0]``
+     - 1.057 us on average
+     - 69.2 ms
+   * - 0x002D
+     - ``DROPS[1]``
+     - 1.057 us on average
+     - 69.2 ms
+   * - 0x002E
+     - ``DROPS[2]``
+     - 1.057 us on average
+     - 69.2 ms
+   * - 0x002F
+     - ``DROPS[3]``
+     - 1.057 us on average
+     - 69.2 ms
+   * - 0x0030
+     - ``SCHED_MISS[0]``
+     - 80 ns, at most 256 per cycle
+     - 255 x ``CYCLE_LEN``, at least 5.24 ms
+   * - 0x0031
+     - ``SCHED_MISS[1]``
+     - 80 ns, at most 256 per cycle
+     - 255 x ``CYCLE_LEN``, at least 5.24 ms
+   * - 0x0032
+     - ``SCHED_MISS[2]``
+     - 80 ns, at most 256 per cycle
+     - 255 x ``CYCLE_LEN``, at least 5.24 ms
+   * - 0x0033
+     - ``SCHED_MISS[3]``
+     - 80 ns, at most 256 per cycle
+     - 255 x ``CYCLE_LEN``, at least 5.24 ms
+
+A read of 0xFFFF means at least 65,535 events since the previous fetch. The
+counter may have stopped there and lost events, so from that read on the sum
+is a lower bound.
+
+Special cases
+~~~~~~~~~~~~~
+
+The outcomes below hold with ``READ_CLEAR`` at 1 unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a count in the fetch cycle
+     - The read returns the value before the count, and the counter ends at 1
+       from any value, 0xFFFF included, so the next read returns that count.
+       A count in the cycle before the fetch cycle is in the value read, and
+       one in the cycle after it is left for the next read.
+   * - a read of 0xFFFF
+     - The counter is cleared as from any other value, to 0, or to 1 with a
+       count in the fetch cycle. With the bit at 0 it stays at 0xFFFF until it
+       is written.
+   * - a read cut short
+     - If ``spi_cs_n`` rises before the 24th SCK rise, no request is made and
+       nothing is cleared. From the 24th rise on, the request is kept through
+       the transfer reset, so the fetch takes place and clears the counter,
+       and the counts are delivered in part or not at all. They are lost to
+       you, so you must not cut a counter read short while the bit is 1.
+   * - a counter write
+     - With the bit at 1 it is ignored, and a count in its cycle counts on as
+       usual. With the bit at 0 any data clears the counter, as in release
+       2.0. A write to any other register clears no counter.
+   * - ``READ_CLEAR`` changed while counts and reads go on
+     - The core takes one request at a time, so a ``CONTROL`` write never
+       acts in the cycle of a counter read or write. Each read and write
+       follows the setting of the last ``CONTROL`` write before it. A change
+       leaves every counter's value as it is, and counting goes on. After a
+       change from 0 to 1 the first read returns every count since the last
+       clear or reset. After a change from 1 to 0 the counter holds the counts
+       since its last read, and reads no longer clear it.
+   * - a read in the first core cycle after the chip reset ends
+     - Not possible. The SPI takes no transfer before the arm flag is set at
+       the sixth edge (section Resets), and a fetch comes 23 SCK periods after
+       the transfer's first rise and five edges after its 24th, so at 20 MHz
+       the earliest fetch is at edge 6 + 115 + 5 = 126. The counters are then
+       0 and ``READ_CLEAR`` is 0, so until you set the bit a read clears
+       nothing.
+   * - a read in the first core cycle after the SPI transfer reset ends
+     - Not possible. The shift logic restarts at the ``spi_cs_n`` fall, and a
+       read makes its request at the transfer's 24th rise.
+   * - a read in the first core cycle after a port's reference clock restarts
+     - The reference dividers and capture registers have no reset of their
+       own. They restart when the chip reset ends, which is the case above.
+   * - the chip reset in mid-read
+     - Every counter, ``READ_CLEAR``, the finished SPI word and its request
+       are cleared, whether or not the fetch took place. The transfer is
+       ignored to its end and ``spi_miso`` stays 0. The counts since the last
+       fetch are lost, as in release 2.0. You can tell the reset from a read
+       of 0 because ``CONTROL`` then reads 0. BIST holds the same logic in
+       reset and has the same outcome.
+   * - a reset of a port's PHY in mid-read
+     - The port's reference clock keeps running and only the PHY's frame ends
+       early. The lane counts that frame in ``RX_ERRORS``, and the read meets
+       the count as it meets any other.
+   * - the SPI transfer reset in mid-read
+     - ``spi_cs_n`` raised during a read is the read cut short above.
+   * - a command byte other than 0x02 or 0x03
+     - The command is decoded from all 8 bits at the 8th rise. Another byte
+       makes no request, so nothing is fetched or cleared at either setting,
+       and ``spi_miso`` stays 0 to the end of the transfer.
+
 Floorplan, budgets and power
 ----------------------------
 
