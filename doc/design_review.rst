@@ -846,7 +846,8 @@ The plan's own review of the smaller outline (the plan review, section
 release 3.0's candidate (specification, "Macro placement") was then reviewed
 once more, from the trial layout of run gr-04 before the fixes below,
 against the pads, the macro places and channels, the grid, the free row area,
-the spare cells and the RMII paths. Its findings are R59 to R64.
+the spare cells and the RMII paths. Its findings are R59 to R64. The
+candidate's flow, with the fixes below, stays at commit adedc8d.
 
 .. list-table::
    :header-rows: 1
@@ -867,9 +868,10 @@ the spare cells and the RMII paths. Its findings are R59 to R64.
        with releases 1.0 to 2.0. The floorplan check holds exactly release
        3.0's outline, macro places and orientations, keep-outs, pin sides
        and placed utilization.
-     - The floorplan check in CI, which fails on release 2.0's core and die,
-       on a rotated macro and on a die 30.24 um wider. No release was cut at
-       the outline (gr-04).
+     - The candidate's floorplan check in CI at adedc8d, which failed on
+       release 2.0's core and die, on a rotated macro and on a die 30.24 um
+       wider. No release was cut at the outline (gr-04), and the check now
+       holds release 2.0's figures again.
    * - O2
      - The layer adjustments were to be derived after the arrangements were
        judged, so the gate could be set after the congestion was seen.
@@ -943,7 +945,9 @@ the spare cells and the RMII paths. Its findings are R59 to R64.
      - The specification's macro placement and pad ring sections still
        described release 2.0.
      - low
-     - Rewritten for release 3.0, with release 1.0's figures kept as history.
+     - Rewritten for release 3.0 at adedc8d. Since no release 3.0 was cut,
+       these sections describe release 2.0 again, and the candidate's text
+       stands in the specification's "Findings of the square-die candidate".
      - This document and the specification.
 
 Checked and found sound in the same review: 15 um between the west and east
@@ -1092,8 +1096,9 @@ The runs named below are those of the change's testbench.
      - Clear-on-read is selected by ``READ_CLEAR``, which release 2.0
        reserves and which resets to 0, so the release 2.0 rule holds until
        software sets the bit.
-     - ``+test=read_clear_mode`` (reset value, and release 2.0's counter
-       behaviour with the bit at 0). ``+test=read_clear_race`` (writes with
+     - ``+test=read_clear_mode`` (reset value, release 2.0's counter
+       behaviour with the bit at 0, and a write of 0xFFFFFFFF to ``CONTROL``
+       that turns the rule on, C5). ``+test=read_clear_race`` (writes with
        data other than 0 at 0, and a write ignored at 1).
    * - C2
      - Software written for release 2.1 reads and never writes. On a release
@@ -1132,8 +1137,9 @@ The runs named below are those of the change's testbench.
      - The specification says that no other read gains a side effect, and
        names the two that stay.
      - The two effects that stay: ``+test=spi`` (step timer) and
-       ``+test=reset`` (step free list). No run checks that the other reads
-       have no effect.
+       ``+test=reset`` (step free list). ``+test=read_clear_race`` checks that
+       the other reads clear no counter (C13). No run checks that they have
+       no other effect.
 
 The other cases were worked through and found sound. A read that meets a
 count returns the value before it and leaves 1, 0xFFFF included. The SPI handshake holds the read
@@ -1146,5 +1152,315 @@ in place of the write strobe on the 20 clears takes a few cells against about
 700 spares, and adds one or two cells to a 10 ns path with no new clock
 crossing.
 
-A fresh review of the change as built follows, and its rows are added below
-as a table of their own.
+The change as built then had one fresh review, by a reviewer who was given
+only the specification and the change. It worked cases through them step by
+step and showed the 17 faults below, C5 to C21. The documents and the
+change's description were fixed for each, and the rows give the fix or the
+reason for none. The runs named are those of the change's testbench, and
+``+test=preempt`` is release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C5
+     - Release 2.0 software writes 1 to bit 3 of ``CONTROL``. The release 2.0
+       interface said only that reserved bits read 0 and ignore writes, so a
+       driver may write 0xFFFFFFFF to enable everything, and a register
+       self-test may write all ones and expect 0x00000FF7. On release 2.1 the
+       write sets ``READ_CLEAR`` and the self-test reads 0x00000FFF. Code
+       that takes differences between reads, or reads a counter in two
+       places, then gets wrong figures, so "release 2.0 software sees no
+       change" was false for it.
+     - high
+     - The specification (section "Counter reads (release 2.1)") says that
+       release 2.0 software sees no change as long as it writes bit 3 of
+       ``CONTROL`` as 0, and what a write of ones does. The interface
+       description asks for reserved bits written as 0, and its ``CONTROL``
+       row says that a 1 in bit 3 turns clear-on-read on. Existing release
+       2.0 software was not checked for writes of reserved bits.
+     - ``+test=read_clear_mode`` (a write of 0xFFFFFFFF to ``CONTROL`` reads
+       back 0x00000FFF, and counter reads then clear).
+   * - C6
+     - ``TX_FRAMES`` or ``RX_ERRORS`` counts once every 1.60 us. 65,535 x
+       1.60 us is 104.856 ms, but both documents rounded it up to 0.105 s. A
+       host that reads exactly every 0.105 s can meet 0.105 s / 1.60 us =
+       65,625 counts between fetches and loses about 90 at 0xFFFF. The
+       example of 32-byte bad frames was rounded up too (0.2726 s given as
+       0.273 s). No interval kept a margin for a link partner up to 100 ppm
+       fast (about 7 counts in 0.105 s), and none said in which clock it is
+       measured.
+     - medium
+     - Every interval is derived from 65,534 t (C7), less 100 ppm, rounded
+       down and measured between fetches in the chip's core time, and you
+       are told to keep a margin for your own timer (specification, section
+       "Read interval", and the interface description's interval table).
+       ``TX_FRAMES`` and ``RX_ERRORS`` allow 0.104 s, and the example
+       0.272 s. These figures and those of C8 and C20 replace the ones given
+       under C3.
+     - Not tested. The intervals are arithmetic on rates read from the RTL,
+       and no run drives a counter at its fastest rate through a whole
+       interval (0.104 s is 10.4 million core cycles of the whole chip).
+   * - C7
+     - A fetch in cycle F meets a count, so the counter ends at 1, and one
+       count per t follows. The counter holds 0xFFFF after 65,534 more
+       counts, at F + 65,534 t, one t sooner than the 65,535 t given, and the
+       reason given pointed the wrong way. A read fetched exactly 65,535 t
+       after F loses nothing but returns 0xFFFF, and the documents then told
+       you to treat the sum as a lower bound.
+     - low
+     - Section "Read interval" derives the longest interval as 65,534 t,
+       within which no read returns 0xFFFF, and its reason now says that the
+       kept count fills the counter one t sooner.
+     - ``+test=read_clear_race`` (a count in the fetch cycle leaves 1) and
+       ``+test=counter_top`` (a read at 0xFFFF returns it and leaves 0). No
+       run takes a counter to exactly 0xFFFE and 0xFFFF around a fetch, so
+       the boundary at 65,534 t rests on those two results.
+   * - C8
+     - Port 2 has 200 frames queued behind a held frame, and a shorter
+       ``CYCLE_LEN`` or a longer ``RED_LEN`` makes none of them sendable.
+       Each is discarded as it reaches the head, a few cycles apart, so about
+       200 ``DROPS`` counts come within microseconds. Those frames were
+       delivered before the previous fetch, which the bound of 1/25 + 3/84
+       per byte did not cover, and 1.057 us was taken as the shortest spacing
+       although drops that meet are counted 10 ns apart. With 256
+       descriptors on a side, 65,535 counts can come about 0.27 ms sooner
+       than 69.2 ms.
+     - medium
+     - The ``DROPS`` bound takes a backlog of 261 counts at the fetch (256
+       queued frames, one waiting frame from each other port and two pending
+       drops) and calls 1.057 us an average. The interval is (65,534 - 261)
+       x 1.057 us less 100 ppm, 68.9 ms (specification, section "Read
+       interval"). The interface description's table names the backlog and
+       the changes that can release it.
+     - Not tested. ``+test=read_clear_sum`` checks the ``DROPS`` sums with
+       discarded frames, but no run queues 256 frames behind a held one and
+       reads at the bound.
+   * - C9
+     - A link partner or a faulty PHY sends good 64-byte frames with only the
+       start delimiter and a short gap. The receive lanes check neither, so
+       ``RX_FRAMES`` counts about once every 66 bytes instead of 84, ingress
+       ``DROPS`` and ``RX_ERRORS`` count faster too, and the 0.440 s,
+       69.2 ms and 0.105 s intervals no longer hold. The specification named
+       only ``RX_ERRORS`` and ``TX_FRAMES`` as affected.
+     - medium
+     - Both documents state that the intervals hold only for link partners
+       that keep the 7-byte preamble and the 12-byte gap, and name
+       ``RX_FRAMES``, ``RX_ERRORS`` and ``DROPS`` of the port, ``DROPS`` of
+       the ports that its frames are queued for and ``TX_FRAMES`` of a port
+       that forwards them cut-through. The review's other option, a
+       worst-case interval from the shortest preamble and gap that the lane
+       accepts, was not taken.
+     - Not tested. The statement limits the derivation, and the bench's PHY
+       models always send the whole preamble and gap.
+   * - C10
+     - The change named one spare register and one multiplexer. The register
+       has no load enable, so it needs the ``CONTROL`` write decode and a
+       mux2 feeding Q back. Its reset pin is tied low like every spare input,
+       the bit must read back through a gate into read data bit 3, and the
+       multiplexer works only if the 20 counter clears share a branch of the
+       write strobe that no other register uses. A spare group holds one
+       register and one mux2, so at least two groups are needed, and nothing
+       showed that the change fits or routes.
+     - high
+     - The change's stage wires six spares of groups 96, 87 and 97 on the
+       release 2.0 database: the register with its group's mux2, selected by
+       the ``CONTROL`` write's clock-gate enable, and its reset on a net of
+       the host registers' reset, a mux2 and a nor2 that feed the one buffer
+       of the 20 counters' clears (the stage checks that it reaches the 320
+       counter bits and nothing else), and an a21oi with an inv for the
+       read-back. The specification lists them (section "Layout of the
+       change").
+     - The change's stage and equivalence.
+   * - C11
+     - The four chains hold 4,004 + 4,004 + 4,004 + 4,003 = 16,015
+       registers, exactly the synthesized register count, so the spare
+       registers are on no chain. In capture the new ``READ_CLEAR`` register
+       holds an unknown, because test mode bypasses the asynchronous resets,
+       and it now selects the clear strobe of all 20 counters, which release
+       2.0 drove from the write strobe alone. Release 2.0's capture patterns
+       then capture unknowns or mismatches in the counters of release 2.1
+       dies, and the new cells have no scan coverage.
+     - medium
+     - The specification (section "Layout of the change") states that the
+       register is on no chain, that in capture its value is unknown and
+       selects the counters' clear strobe, so capture patterns for release
+       2.1 must treat it as an unknown, and that the six cells have no scan
+       coverage. The strobe is not forced in test mode, which would take one
+       more spare.
+     - Not tested. The change's own checks shift the four chains of the
+       changed netlist, but the project makes no capture patterns, so no run
+       captures with the register unknown and the coverage of the new cells
+       is not measured.
+   * - C12
+     - The clear lasts one cycle, and a count in the cycle after the fetch is
+       left for the next read, only if the register read strobe is one cycle
+       long per read. A strobe held until the SPI logic takes the word at the
+       sixth edge, or one shared with memory window reads that wait for a
+       slot, would clear again and lose a count made in the cycle after the
+       fetch. Only the write strobe was known to be one cycle long.
+     - medium
+     - The specification says that the clear is the register read strobe,
+       high for one core cycle per register read, because the SPI logic
+       hands each request to the core as a one-cycle pulse and the core
+       takes one request at a time, and that memory window reads never raise
+       it. This is the RTL's behaviour, and equivalence carries it to the
+       netlist.
+     - ``+test=read_clear_race`` (reads with the request from 3 cycles before
+       to 3 cycles after each counter's count, so that counts fall in the
+       fetch cycle and in each of the two cycles after it). No assertion
+       checks the strobe's length.
+   * - C13
+     - Reads of other registers, unused addresses and memory words were
+       promised to clear no counter, but the width of "the register region"
+       was not given. With a partial decode (address bits 15:12 only), a read
+       of 0x0420 returns 0, as an unlisted address should, and also clears
+       ``RX_FRAMES[0]``. Register dump tools read such addresses.
+     - low
+     - Both documents give the full decode, address bits 15:6 at 0 and the
+       index from 0x20 to 0x33, which is the RTL's.
+     - ``+test=read_clear_race`` (with ``READ_CLEAR`` at 1, reads of the 44
+       other register addresses, ``RX_STAMP`` and ``TIME_LO`` among them,
+       and of four memory words, one in each schedule memory, one in the west
+       descriptor memory and one in the frame memory, change no counter).
+       The east descriptor memory is not read. Addresses
+       from 0x0040 up outside the memory windows are not read, and their
+       decode rests on the RTL.
+   * - C14
+     - A host keeps ``spi_cs_n`` low for more than 64 SCK rises, because its
+       controller chains two word reads or pads to 72 bits. If the bit
+       counter wrapped, rise 65 on would be taken as a new command, and a
+       second counter read would clear counts that the host never receives.
+       The documents did not say what happens.
+     - low
+     - Section "Special cases" states that the bit count stops at 64, so
+       later rises are ignored until ``spi_cs_n`` rises, nothing more is
+       fetched or cleared, and ``spi_miso`` is 0. You are told to raise
+       ``spi_cs_n`` after every word.
+     - Not tested. The outcome is read from the RTL's bit count, and no run
+       sends more than 64 rises under one ``spi_cs_n`` low.
+   * - C15
+     - ``ID`` has one value and no register holds a revision. The probe tells
+       a part with ``READ_CLEAR`` from one without, but the specification
+       describes a release 3.0 candidate with release 2.0's function and
+       says nothing of releases 1.x. Such a part reads 0, and software that
+       follows the text takes it for release 2.0. On release 2.1 the probe
+       also leaves the bit at 1, which changes the counter rule for code that
+       only meant to look.
+     - medium
+     - The probe is a test for the feature, not for a release. Releases 1.x
+       and 2.0 and the release 3.0 candidate read 0, and you are told to
+       write the bit back to the setting that you want (specification,
+       section "Counter reads (release 2.1)", and the ``CONTROL`` row of the
+       interface description).
+     - ``+test=read_clear_mode`` (the bit written and read back on release
+       2.1). No run probes release 2.0 or the candidate, whose 0 rests on
+       their RTL, which ties bit 3 of the ``CONTROL`` read data to 0.
+   * - C16
+     - Two conditions were given for the sum to be exact, and the
+       specification added one reader only. A chip reset or BIST between
+       reads loses counts and sets the bit to 0. A later ``CONTROL`` write
+       with bit 3 at 0, as from driver code that writes ``switch_en`` off
+       from constants before a ``HOST_CELLS`` change, silently returns to
+       write-clear, after which reads repeat counts. A read corrupted on the
+       bus cannot be fetched again.
+     - low
+     - Both documents list every condition with the promise: every read
+       completed and received intact, no read of 0xFFFF, one reader,
+       ``READ_CLEAR`` kept at 1 with ``CONTROL`` written only by
+       read-modify-write, and no chip reset or BIST between the reads.
+     - ``+test=read_clear_sum`` (random reads under traffic, with counter
+       writes and other reads between them, add up to the events),
+       ``+test=read_clear_race`` (a chip reset and BIST in mid-read clear the
+       counters and ``READ_CLEAR``) and ``+test=read_clear_mode`` (reads stop
+       clearing when the bit goes back to 0). A read corrupted on the bus is
+       not tested, because the chip cannot see it.
+   * - C17
+     - Section "Read interval" said that a start fragment interrupting a held
+       frame counts both frames in ``RX_ERRORS``, and section "Fragments"
+       said only that the old frame is dropped. Neither said which frames
+       count or in which cycles. Had both counts fallen in the cycle of the
+       new SMD-S, one would be lost, because a counter counts at most one
+       event a cycle and only ``DROPS`` was said to spread events that meet.
+     - low
+     - Section "Read interval" states, as the RTL does it, that the held
+       frame counts in the cycle after the new delimiter is decoded and the
+       new frame at its own end, six core cycles later at the earliest, that
+       a rejected continuation counts once with the held frame that it ends,
+       and that a lane raises at most one ``RX_ERRORS`` event a cycle, so no
+       two meet.
+     - Not tested as stated. ``+test=preempt`` sends a held start fragment
+       and an interrupting one, but its model accepts 0 or 1 count for the
+       held frame, and no run fetches a read in the cycle of either count.
+   * - C18
+     - The interface's access "R, clear on write or read" showed neither that
+       a write clears only at ``READ_CLEAR`` 0 nor that a read clears only at
+       1, so a register model built from the table treats the counters as
+       read-only. "One cycle after the request reaches it" named no edge, and
+       "a read and a clear that reach the core together" cannot happen,
+       because the core takes one request at a time and at 1 the read is the
+       clear.
+     - low
+     - The access reads "R, clears on write at ``READ_CLEAR`` 0 and on read
+       at 1". The text refers to the specification's edge count of the fetch
+       cycle, and the sentence about a read and a clear that reach the core
+       together is gone.
+     - ``+test=read_clear_mode`` (at 0 writes clear and reads do not) and
+       ``+test=read_clear_race`` (at 1 reads clear and writes are ignored).
+   * - C19
+     - The special case "a reset of a port's PHY in mid-read" said that the
+       lane counts the cut frame in ``RX_ERRORS``. A frame counts as bad only
+       once its start delimiter has arrived, so a PHY reset during the
+       preamble counts nothing.
+     - low
+     - The row now says "if its start delimiter had arrived", and that a
+       frame cut in its preamble counts nothing, which is what the lane does.
+     - Not tested. No run drops ``crs_dv`` in a preamble. The outcome is read
+       from the RTL, where the lane goes back to idle from the preamble
+       without a count.
+   * - C20
+     - The ``SCHED_MISS`` interval of 255 x ``CYCLE_LEN`` assumed a fixed
+       ``CYCLE_LEN`` and one pass of the list per ``CYCLE_LEN``. A
+       ``CYCLE_BASE_HI`` write makes a new next start, which can come sooner,
+       and a shorter ``CYCLE_LEN`` shortens the interval from the next cycle
+       on. ``CYCLE_LEN`` is also counted in timer nanoseconds, which
+       ``RATE_CORR`` moves up to 100 ppm away from core time.
+     - low
+     - The interval is 254 x the shortest ``CYCLE_LEN`` in force since the
+       last fetch, which holds with the timer 100 ppm fast, and at least
+       5.24 ms. You are told to read the ``SCHED_MISS`` counters just before
+       you write ``CYCLE_LEN``, ``CYCLE_BASE_HI`` or the schedule.
+     - Not tested. ``+test=counter_top`` counts the misses of whole cycles at
+       a fixed ``CYCLE_LEN``, and no run reads across a write of
+       ``CYCLE_BASE_HI`` or ``CYCLE_LEN``.
+   * - C21
+     - The change adds wires to a layout that was routed with little room,
+       where some edges already use 16 of their 17 Metal3 tracks. The new
+       wires run between spare groups up to 230 um apart and the host
+       registers, on the strobe path to 20 counters and on the read data
+       path, and the documents set no timing, DRC, LVS or equivalence
+       requirement for release 2.1.
+     - medium
+     - The change has its own sign-off configuration with the release's
+       limits, which ``make signoff`` runs beside the release's, and the
+       specification says so (section "Layout of the change"). No run of it
+       is recorded yet.
+     - The change's sign-off run.
+
+The following cases were also worked through against the change's RTL and
+its stage, and found sound. A counter write at ``READ_CLEAR`` 1 reaches no
+counter, because the strobe multiplexer then passes the read strobe alone.
+The read word is
+registered at the edge that ends the fetch cycle, from the value that the
+counter held at its start, so a read returns exactly the counts that its
+clear removes. A ``CONTROL`` write never shares a cycle with a counter
+access, because the core takes no request while one is busy. The chip reset
+clears ``READ_CLEAR`` together with the counters. The stage moves only the
+input of the buffer that drives the counters' clears and one input of the
+gate of read data bit 3, so every other register's strobe, the ``TIME_LO``
+holding register's included, is release 2.0's.

@@ -87,17 +87,22 @@ Register map
 ------------
 
 Registers are 32 bits wide and addressed by word over SPI. Reserved bits
-read 0 and ignore writes. Addresses not listed read 0 and ignore writes.
+read 0 and ignore writes. Write them as 0, because a later release can give
+them a function, as release 2.1 did with bit 3 of ``CONTROL``. Addresses not
+listed read 0 and ignore writes. The register region is address bits 15:6 at
+0, and a counter clears only on an access to its own address.
+
 Counters are 16 bits, count at most one event a cycle and stop at 0xFFFF.
 While ``READ_CLEAR`` is 0 a counter clears when written (any value), as in
 release 2.0. While it is 1 (release 2.1) a counter clears when read, and a
-write to it is ignored. A clear lasts one core cycle. The core takes a
-read and a write of a register in the same way, one cycle after the request
-reaches it, so a read and a clear that reach the core together act in the same
-cycle. The read returns the count made before that cycle, and the clear
-removes exactly those counts: a count in the clear's own cycle is kept (see
-"Where requests meet"). Drops that meet on one port are counted in
-consecutive cycles, one each.
+write to it is ignored. A clear lasts one core cycle. The core takes one
+request at a time and acts on a register read or write in its fetch cycle,
+whose edges the Lippe-IRT specification counts from the ``spi_sck`` rise of
+the request (section "Counter reads (release 2.1)"). A read returns the
+counts made before the fetch cycle, and with ``READ_CLEAR`` at 1 it clears
+exactly those counts, so a count in the fetch cycle is kept (see "Where
+requests meet"). Drops that meet on one port are counted in consecutive
+cycles, one each.
 
 .. list-table::
    :header-rows: 1
@@ -120,10 +125,12 @@ consecutive cycles, one each.
        bit 2 ``sched_en`` (red phases follow the schedule), bit 3
        ``READ_CLEAR`` (counter reads clear and counter writes are ignored),
        bits 7:4 ``port_en[3:0]``, bits 11:8 ``preempt[3:0]`` (link partner
-       preemption capable). ``READ_CLEAR`` resets to 0 and is read and written
-       like the other bits on release 2.1. Release 2.0 reserves bit 3, so it reads 0 there
-       and ignores writes, and software that reads back 1 after writing 1
-       runs on release 2.1.
+       preemption capable). ``READ_CLEAR`` resets to 0 and is read and
+       written like the other bits on release 2.1. Releases 1.x and 2.0
+       reserve bit 3, so they read 0 there and ignore writes. A part that
+       reads back 1 after a write of 1 has the feature, and you then write
+       the bit to the setting that you want. Release 2.0 software that writes
+       1 to bit 3 turns clear-on-read on.
    * - 0x0002
      - ``STATUS``
      - R
@@ -201,28 +208,28 @@ consecutive cycles, one each.
        ``switch_en`` is 0
    * - 0x0020 + N
      - ``RX_FRAMES[N]``
-     - R, clear on write or read
+     - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
      - 0
      - good frames received on port N
    * - 0x0024 + N
      - ``TX_FRAMES[N]``
-     - R, clear on write or read
+     - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
      - 0
      - frames sent on port N (a fragmented frame counts once)
    * - 0x0028 + N
      - ``RX_ERRORS[N]``
-     - R, clear on write or read
+     - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
      - 0
      - frames received with a CRC error, ``rx_er``, bad length or a bad
        fragment
    * - 0x002C + N
      - ``DROPS[N]``
-     - R, clear on write or read
+     - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
      - 0
      - frames dropped for want of cells or descriptors, long held frames
    * - 0x0030 + N
      - ``SCHED_MISS[N]``
-     - R, clear on write or read
+     - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
      - 0
      - cut-through entries skipped because no frame came in the window
    * - 0x0034 + N
@@ -261,11 +268,26 @@ consecutive cycles, one each.
        (bits 63:32)
 
 With ``READ_CLEAR`` at 1 the sum of your reads of a counter equals its
-events as long as each read is completed and none returns 0xFFFF. A read of
-0xFFFF means at least 65,535 events. Read each counter within its longest
-read interval, measured between the core's fetches of two reads. The
-Lippe-IRT specification derives these intervals from each counter's fastest
-count rate in its section "Counter reads (release 2.1)".
+events as long as all of the following hold from the first read to the last.
+
+- Every read is completed and its word reaches you intact. A read cut short
+  after its 24th ``spi_sck`` rise, or corrupted on the bus, has cleared counts
+  that cannot be fetched again.
+- No read returns 0xFFFF, which means at least 65,535 events.
+- Only one part of your software reads the counters.
+- ``READ_CLEAR`` stays at 1, so write ``CONTROL`` only by read-modify-write.
+- No chip reset and no BIST run comes between the reads, because both clear
+  the counters and ``READ_CLEAR``.
+
+To keep every read below 0xFFFF, read each counter within its longest read
+interval below, measured between the core's fetches of two reads in the
+chip's core time, and keep a margin for your own timer. The Lippe-IRT
+specification derives these intervals from each counter's fastest count rate
+in its section "Counter reads (release 2.1)", with a margin for a link
+partner up to 100 ppm fast. They hold only for link partners that keep the
+7-byte preamble and the 12-byte gap. A partner that shortens them makes
+``RX_FRAMES``, ``RX_ERRORS`` and ``DROPS`` count faster, and ``TX_FRAMES``
+of a port that forwards its frames cut-through.
 
 .. list-table::
    :header-rows: 1
@@ -275,11 +297,16 @@ count rate in its section "Counter reads (release 2.1)".
    * - ``RX_FRAMES[N]``
      - 0.440 s
    * - ``TX_FRAMES[N]``, ``RX_ERRORS[N]``
-     - 0.105 s
+     - 0.104 s
    * - ``DROPS[N]``
-     - 69.2 ms
+     - 68.9 ms, which includes a backlog of up to 256 queued frames that the
+       gate can discard within microseconds, for example after a change of
+       ``CYCLE_LEN``, ``RED_LEN``, ``LINE_DELAY`` or ``preempt``
    * - ``SCHED_MISS[N]``
-     - 255 x ``CYCLE_LEN``, and at least 5.24 ms
+     - 254 x the shortest ``CYCLE_LEN`` in force since the last fetch, and at
+       least 5.24 ms. Read the four counters just before you write
+       ``CYCLE_LEN``, ``CYCLE_BASE_HI`` or the schedule, because a new cycle
+       start can come early.
 
 Where requests meet
 -------------------

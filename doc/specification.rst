@@ -572,30 +572,58 @@ can keep exact totals without a write after each read. Bit 3 of ``CONTROL``,
        count made in the fetch cycle
      - ignored
 
-With the bit at 0 the counters behave as in release 2.0, so software written
-for release 2.0 sees no change. With the bit at 1 the core fetches a read in
-one core cycle, the fetch cycle. The read returns the value that the counter
-held at the start of that cycle, and the counter ends the cycle at 0, or at 1
-if it counts in that cycle. The sum of your reads of a counter then equals the
-events that it counted, at any read rate, as long as every read is completed
-and no read returns 0xFFFF. A read takes the counts from every other reader,
-so only one part of your software should read the counters.
+With the bit at 0 the counters behave as in release 2.0. Software written for
+release 2.0 therefore sees no change as long as it writes bit 3 of
+``CONTROL`` as 0, as the interface description asks for every reserved bit.
+Software that writes ones to reserved bits (0xFFFFFFFF to ``CONTROL``, for
+example) sets ``READ_CLEAR``. It then reads 0x00000FFF back where release 2.0
+returned 0x00000FF7, and each of its counter reads clears the counts that it
+returns.
 
-The clear is the register read strobe, decoded with the counter's whole
-six-bit index and the register region, in place of the write strobe. Other
-registers, unused addresses and memory words therefore clear no counter, and
-the read data path returns the value from before the clear. No other read
-gains a side effect. A read of ``TIME_LO`` still loads the holding register of
-``TIME_HI``, and a read of a descriptor memory still pauses that side's
-free-list initialization (section Descriptor), as in release 2.0.
+With the bit at 1 the core fetches a read in one core cycle, the fetch cycle.
+The read returns the value that the counter held at the start of that cycle,
+and the counter ends the cycle at 0, or at 1 if it counts in that cycle. The
+sum of your reads of a counter then equals the events that it counted, at any
+read rate, as long as all of the following hold from the first read to the
+last.
 
-To tell the releases apart, write 1 to ``READ_CLEAR`` and read ``CONTROL``
-back. Release 2.0 reserves the bit, ignores the write and reads 0. The write
-sets every field of ``CONTROL``, so write the other bits as you read them.
-After a chip reset the bit is 0 again. No counter counts after the reset
-until ``switch_en`` or ``sched_en`` is set, so if you set ``READ_CLEAR`` in the
-write that enables the switch, every count is made under the clear-on-read
-rule.
+- Every read is completed and its word reaches you intact. The counts of a
+  read that is cut short after its request or corrupted on the bus are
+  cleared and cannot be fetched again.
+- No read returns 0xFFFF (section "Read interval").
+- Only one part of your software reads the counters, because a read takes the
+  counts from every other reader.
+- ``READ_CLEAR`` stays at 1. A ``CONTROL`` write with bit 3 at 0 returns the
+  counters to the release 2.0 rule without a trace. Reads then no longer
+  clear, and each read returns again the counts that the one before it
+  returned. Write ``CONTROL`` only by read-modify-write.
+- No chip reset and no BIST run comes between the reads. Both clear every
+  counter and ``READ_CLEAR``, and the counts since the last fetch are lost.
+
+The clear is the register read strobe, which is high for exactly one core
+cycle per register read, because the SPI logic hands each request to the core
+as a one-cycle pulse and the core takes one request at a time. It is decoded
+with the counter's whole six-bit index (0x20 to 0x33) and the register
+region, which is address bits 15:6 at 0, in place of the write strobe. Memory
+window reads have their own requests and never raise the register read
+strobe. Other registers, unused addresses and memory words therefore clear no
+counter, and the read data path returns the value from before the clear. No
+other read gains a side effect. A read of ``TIME_LO`` still loads the holding
+register of ``TIME_HI``, and a read of a descriptor memory still pauses that
+side's free-list initialization (section Descriptor), as in release 2.0.
+
+To test a part for the feature, read ``CONTROL``, write it back with bit 3 at
+1 and read it again. A part that has ``READ_CLEAR`` returns 1. Releases 1.x
+and 2.0 reserve the bit, ignore the write and read 0, and so does the release
+3.0 candidate, which carries release 2.0's function (section "Findings of the
+square-die candidate"). The probe therefore tells you whether the feature is
+there, not which release you have. On a part that has the feature the probe
+leaves the bit at 1, so write ``CONTROL`` once more with bit 3 at the setting
+that you want. Each write sets every field of ``CONTROL``, so write the other
+bits as you read them. After a chip reset the bit is 0 again. No counter
+counts after the reset until ``switch_en`` or ``sched_en`` is set, so if you
+set ``READ_CLEAR`` in the write that enables the switch, every count is made
+under the clear-on-read rule.
 
 A read's request leaves the SPI logic at the ``spi_sck`` rise that samples the
 last address bit, which is the 24th rise of the transfer (bit count 23).
@@ -613,36 +641,55 @@ edge later.
 Read interval
 ~~~~~~~~~~~~~
 
-With the bit at 1, you must read each counter often enough that it never
-stops at 0xFFFF. If t is the shortest time between two counts, a counter can
-reach 0xFFFF 65,535 t after a fetch, because a count in the fetch cycle
-itself is kept, and the next count is lost. The longest read interval is
-therefore 65,535 t, measured between fetches. The rates below assume
-100 Mb/s (80 ns per byte), a 7-byte preamble with its start delimiter and the
-12-byte minimum gap, which add 20 bytes to every frame on the wire. The
-receive lanes check neither the preamble length nor the gap, so a link
-partner that shortens them fills ``RX_ERRORS``, and through forwarded
-fragments ``TX_FRAMES``, faster than this.
+With the bit at 1, you must read each counter often enough that no read
+returns 0xFFFF. If t is the shortest time between two counts, the worst case
+has a count in the fetch cycle, which the counter keeps as 1, and one count
+every t after it. The counter then holds 0xFFFF from the cycle 65,534 t after
+the fetch, one t sooner than without the kept count. A read fetched later
+returns 0xFFFF, and a count after that is lost. The longest read interval is
+therefore 65,534 t, measured between fetches in the chip's core time (the
+``clk`` pin). Each interval below is 65,534 t less 100 ppm, for a link
+partner up to 100 ppm fast against the chip and for ``RATE_CORR``, rounded
+down. Keep a margin for your own timer as well.
+
+The rates below assume 100 Mb/s (80 ns per byte) and link partners that keep
+the 7-byte preamble with its start delimiter and the 12-byte minimum gap,
+which add 20 bytes to every frame on the wire. The receive lanes check
+neither the preamble length nor the gap. A partner or PHY that shortens them
+makes ``RX_FRAMES``, ``RX_ERRORS`` and ``DROPS`` of its own port count
+faster, and also ``DROPS`` of every port that its frames are queued for. It
+makes ``TX_FRAMES`` of a port that forwards its frames cut-through count
+faster too, because a forwarded frame's preamble follows the incoming one.
+The intervals of these counters hold only for partners that keep the
+preamble and the gap. ``SCHED_MISS`` does not depend on the partner.
 
 - ``RX_FRAMES``. A good frame has 64 to 1,522 bytes, so it takes at least
   84 bytes on the wire, 6.72 us. A preemptable frame counts once, at its last
-  fragment, and takes longer. 65,535 x 6.72 us = 0.440 s.
+  fragment, and takes longer. 65,534 x 6.72 us less 100 ppm is 0.4403 s,
+  so the interval is 0.440 s.
 - ``RX_ERRORS``. A frame counts as bad once its start delimiter has been
   received, whatever its length, so the shortest bad frame ends at its
   delimiter and takes 20 bytes, 1.60 us. A continuation with the wrong
   fragment count has six preamble bytes, its delimiter and the count byte,
-  and also takes 20 bytes. A start fragment that interrupts a held frame counts
-  both frames, but the held fragment took 24 bytes of its own (its mCRC
-  included), so no port averages more than one count per 20 bytes.
-  65,535 x 1.60 us = 0.105 s. Bad frames of 32 bytes (52 bytes on the wire)
-  would take 0.273 s.
+  and also takes 20 bytes. It counts once, and the held frame that it ends is
+  not counted again. A start fragment that interrupts a held frame drops the
+  held frame, which counts in the cycle after the new delimiter is decoded.
+  The new frame counts at its own end, in ``RX_FRAMES`` or ``RX_ERRORS``, six
+  core cycles later at the earliest. The held fragment took 24 bytes of its
+  own (its mCRC included), so no port averages more than one count per
+  20 bytes. A lane raises at most one ``RX_ERRORS`` event in a cycle. Where
+  a held frame times out in the cycle of an interrupting start or of a
+  rejected continuation, both concern that one frame, which counts once.
+  Events of one port therefore never meet, and none waits to be counted.
+  65,534 x 1.60 us less 100 ppm is 0.1048 s, so the interval is 0.104 s. Bad
+  frames of 32 bytes (52 bytes on the wire) would allow 0.272 s.
 - ``TX_FRAMES``. A transmit lane sends a 7-byte preamble and a delimiter before
   every frame and keeps a 12-byte gap after it, so it counts at most one frame
-  per 20 bytes, 1.60 us, and 65,535 x 1.60 us = 0.105 s. It comes near that
-  only when it forwards short fragments in cut-through windows or sends local
-  entries shorter than 64 bytes. A port that
-  sends frames of at least 64 bytes, as every green frame is, counts at most
-  one per 84 bytes, and 0.440 s applies.
+  per 20 bytes, 1.60 us, and the interval is 0.104 s as for ``RX_ERRORS``.
+  It comes near that only when it forwards short fragments in cut-through
+  windows or sends local entries shorter than 64 bytes. A port that sends
+  frames of at least 64 bytes, as every green frame is, counts at most one
+  per 84 bytes, and 0.440 s applies.
 - ``DROPS``. Port N's counter has three sources. A frame received on port N
   that finds no free cell is dropped at most once, and the shortest frame that
   reaches the store has 5 bytes after its delimiter, because the receive lane
@@ -651,15 +698,35 @@ fragments ``TX_FRAMES``, faster than this.
   are both good frames queued from the other three ports, each of which
   delivers at most one per 84 bytes, and each frame is refused or discarded at
   most once. The sum is 1/25 + 3/84 = 0.0757 drops per byte, one per
-  13.21 bytes or 1.057 us, and 65,535 x 1.057 us = 69.2 ms.
+  13.21 bytes or 1.057 us on average. It is an average over the interval and
+  not a spacing, because drops that meet are counted in consecutive cycles,
+  10 ns apart. The rate does not cover the backlog that is already waiting at
+  the fetch. That is up to 256 frames queued for port N (every descriptor of
+  its side), one frame from each of the other three ports that was received
+  before the fetch and is queued or refused after it, and up to two drops
+  that wait in the counter's own backlog, 261 counts in all. A queue fills
+  behind any held frame, and a change of ``CYCLE_LEN``, ``RED_LEN``,
+  ``LINE_DELAY`` or ``preempt`` can make every frame in it unsendable, so that
+  the gate discards them a few cycles apart, within microseconds.
+  (65,534 - 261) x 1.057 us less 100 ppm is 68.96 ms, so the interval is
+  68.9 ms.
 - ``SCHED_MISS``. A miss is a cut-through entry whose window closes without a
   frame. A port's list has at most 256 entries per isochronous cycle, and the
   engine takes at least 8 core cycles for each entry (one to issue its read,
   two for the SRAM and its output register, one each for the entry register,
   the time register and the compare, one to open the window and one to close
-  it). 65,535 misses take 65,535 / 256 = 255.996 cycles. A fetch can fall
-  just before a cycle's misses, so the interval is 255 x ``CYCLE_LEN``, and
-  never less than 65,535 x 80 ns = 5.24 ms (255 ms at a 1 ms cycle).
+  it). While the schedule stays as it is, each entry misses at most once a
+  cycle, at the same offset in every cycle. An interval of 254 cycles then
+  holds misses of at most 255 cycles, 65,280, even with the timer 100 ppm
+  fast against core time through ``RATE_CORR``, so the interval is
+  254 x ``CYCLE_LEN``. Take the shortest ``CYCLE_LEN`` in force since the last
+  fetch, because a shorter ``CYCLE_LEN`` shortens the interval from the next
+  cycle on. A ``CYCLE_BASE_HI`` write makes a new next start, which can come
+  sooner than ``CYCLE_LEN`` after the last one and add a pass of the list, so
+  read the four ``SCHED_MISS`` counters just before you write ``CYCLE_LEN``,
+  ``CYCLE_BASE_HI`` or the schedule. At any cycle length 65,534 x 80 ns less
+  100 ppm, 5.24 ms, is safe, so the interval is never less than that (254 ms
+  at a 1 ms cycle).
 
 .. list-table::
    :header-rows: 1
@@ -687,67 +754,67 @@ fragments ``TX_FRAMES``, faster than this.
    * - 0x0024
      - ``TX_FRAMES[0]``
      - 1.60 us
-     - 0.105 s
+     - 0.104 s
    * - 0x0025
      - ``TX_FRAMES[1]``
      - 1.60 us
-     - 0.105 s
+     - 0.104 s
    * - 0x0026
      - ``TX_FRAMES[2]``
      - 1.60 us
-     - 0.105 s
+     - 0.104 s
    * - 0x0027
      - ``TX_FRAMES[3]``
      - 1.60 us
-     - 0.105 s
+     - 0.104 s
    * - 0x0028
      - ``RX_ERRORS[0]``
      - 1.60 us
-     - 0.105 s
+     - 0.104 s
    * - 0x0029
      - ``RX_ERRORS[1]``
      - 1.60 us
-     - 0.105 s
+     - 0.104 s
    * - 0x002A
      - ``RX_ERRORS[2]``
      - 1.60 us
-     - 0.105 s
+     - 0.104 s
    * - 0x002B
      - ``RX_ERRORS[3]``
      - 1.60 us
-     - 0.105 s
+     - 0.104 s
    * - 0x002C
      - ``DROPS[0]``
      - 1.057 us on average
-     - 69.2 ms
+     - 68.9 ms
    * - 0x002D
      - ``DROPS[1]``
      - 1.057 us on average
-     - 69.2 ms
+     - 68.9 ms
    * - 0x002E
      - ``DROPS[2]``
      - 1.057 us on average
-     - 69.2 ms
+     - 68.9 ms
    * - 0x002F
      - ``DROPS[3]``
      - 1.057 us on average
-     - 69.2 ms
+     - 68.9 ms
    * - 0x0030
      - ``SCHED_MISS[0]``
      - 80 ns, at most 256 per cycle
-     - 255 x ``CYCLE_LEN``, at least 5.24 ms
+     - 254 x ``CYCLE_LEN``, at least 5.24 ms
    * - 0x0031
      - ``SCHED_MISS[1]``
      - 80 ns, at most 256 per cycle
-     - 255 x ``CYCLE_LEN``, at least 5.24 ms
+     - 254 x ``CYCLE_LEN``, at least 5.24 ms
    * - 0x0032
      - ``SCHED_MISS[2]``
      - 80 ns, at most 256 per cycle
-     - 255 x ``CYCLE_LEN``, at least 5.24 ms
+     - 254 x ``CYCLE_LEN``, at least 5.24 ms
    * - 0x0033
      - ``SCHED_MISS[3]``
      - 80 ns, at most 256 per cycle
-     - 255 x ``CYCLE_LEN``, at least 5.24 ms
+     - 254 x ``CYCLE_LEN``, at least 5.24 ms
 
 A read of 0xFFFF means at least 65,535 events since the previous fetch. The
 counter may have stopped there and lost events, so from that read on the sum
@@ -812,14 +879,68 @@ The outcomes below hold with ``READ_CLEAR`` at 1 unless a row says otherwise.
        reset and has the same outcome.
    * - a reset of a port's PHY in mid-read
      - The port's reference clock keeps running and only the PHY's frame ends
-       early. The lane counts that frame in ``RX_ERRORS``, and the read meets
-       the count as it meets any other.
+       early. The lane counts that frame in ``RX_ERRORS`` if its start
+       delimiter had arrived, and the read meets the count as it meets any
+       other. A frame cut in its preamble counts nothing.
    * - the SPI transfer reset in mid-read
      - ``spi_cs_n`` raised during a read is the read cut short above.
    * - a command byte other than 0x02 or 0x03
      - The command is decoded from all 8 bits at the 8th rise. Another byte
        makes no request, so nothing is fetched or cleared at either setting,
        and ``spi_miso`` stays 0 to the end of the transfer.
+   * - more than 64 ``spi_sck`` rises under one ``spi_cs_n`` low
+     - The bit count stops at 64, so rises after the 64th are ignored until
+       ``spi_cs_n`` rises. No second command is taken and nothing more is
+       fetched or cleared, and ``spi_miso`` is 0 after the 64th rise. Raise
+       ``spi_cs_n`` after every word, because a second word sent under the
+       same ``spi_cs_n`` low is lost.
+
+Layout of the change
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is a metal-only change of the routed release 2.0 database. It
+wires six spare cells of three spare groups, and no cell is added or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Group
+     - Function
+   * - ``spare_96_sg13g2_dfrbpq_1``
+     - 96
+     - holds ``READ_CLEAR``, reset by a net of the host registers'
+       functional reset
+   * - ``spare_96_sg13g2_mux2_2``
+     - 96
+     - keeps ``READ_CLEAR``, selecting write data bit 3 when the enable of
+       the ``CONTROL`` write's clock gate is high and the register's own
+       output otherwise
+   * - ``spare_87_sg13g2_nor2_2``
+     - 87
+     - makes the register read strobe from the register decode and the
+       command's write bit
+   * - ``spare_87_sg13g2_mux2_2``
+     - 87
+     - selects the read strobe or the write strobe by ``READ_CLEAR`` and feeds
+       the one buffer that drives the clears of all 20 counters and nothing
+       else
+   * - ``spare_97_sg13g2_a21oi_2``, ``spare_97_sg13g2_inv_4``
+     - 97
+     - OR ``READ_CLEAR`` into bit 3 of the read data when ``CONTROL`` is
+       selected
+
+The spare register is on no scan chain, and the four chains keep release
+2.0's 4,004, 4,004, 4,004 and 4,003 registers. In capture its value is
+unknown, because test mode bypasses the asynchronous resets and no chain
+loads it, and that value selects the counters' clear strobe. Capture
+patterns for release 2.1 must therefore treat it as an unknown, and a pattern
+in which the read and write strobes differ captures unknown values in the
+counters that the decode selects. The six cells have no scan coverage.
+
+The changed layout has its own sign-off configuration with the release's
+limits (timing in every mode at both corners, DRC, LVS and equivalence with
+the release 2.1 RTL), which ``make signoff`` runs beside the release's.
 
 Floorplan, budgets and power
 ----------------------------
@@ -843,7 +964,9 @@ routed trial of the back end (clock tree, hold repair, decap, routing and
 extraction), timed at both corners. It starts from a placement made shortly
 before pl-03 with the same core, die and macro places. Where
 rt-01 measured a budget, its figure stands beside the derived one. Neither
-run is a sign-off result.
+run is a sign-off result. Where the sign-off of release 2.0, run so-08,
+measured a budget, its figure is given as well, and only those figures are
+sign-off results.
 
 Budget conditions
 ~~~~~~~~~~~~~~~~~
@@ -912,7 +1035,7 @@ reference delay's output, which is common to the pad and the capture branch.
    Item                                        Cell, pin and arc                                                     Slow      Fast
    ==========================================  ====================================================================  ========  ========
    next reference edge                         reference period                                                      20.00     20.00
-   capture delay, early                        2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise  1.53      0.65
+   capture delay, early                        2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise   1.53      0.65
    receive clock select, early                 sg13g2_mux2_2 X from A0, cell_rise                                    0.27      0.13
    reference pad out, late                     sg13g2_IOPadOut30mA pad from c2p, cell_rise, 10 pF                    -4.39     -1.93
    PHY clock-to-out and board                  input delay, maximum                                                  -13.00    -13.00
@@ -931,7 +1054,7 @@ reference delay's output, which is common to the pad and the capture branch.
    PHY clock-to-out and board                 input delay, minimum                                                  2.00      2.00
    reference pad out, early                   sg13g2_IOPadOut30mA pad from c2p, cell_rise, 10 pF                    3.97      1.75
    data pad, early                            sg13g2_IOPadIn p2c from pad, cell_rise, 0.12 ns edge                  0.12      0.05
-   capture delay, late                        2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise  -1.69     -0.72
+   capture delay, late                        2 x sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, X from A, cell_rise   -1.69     -0.72
    receive clock select, late                 sg13g2_mux2_2 X from A0, cell_rise                                    -0.30     -0.15
    capture buffer and wire (estimate)                                                                               -0.40     -0.20
    hold                                       sg13g2_dfrbp_1 D to CLK, hold_rising                                  0.05      0.02
@@ -983,27 +1106,29 @@ The functional reset's release reaches each port's four capture registers as
 an asynchronous release, timed as recovery and removal against the capture
 clock. That clock leaves the core through the reference pad and comes back,
 so it arrives there about 6.4 ns after ``core_clk`` at the slow corner, and
-removal asks the reset's release to arrive later still. In releases 1.0 to
-2.0 these registers hung on the shared reset tree of 15,268 loads, and their
-path ran through up to 33 cells and 7 ns. Three causes strung them:
+removal asks the reset's release to arrive later still. These registers hang
+on the shared reset tree of 15,268 loads, and their path runs through up to
+33 cells and 7 ns. Three causes string it out:
 
-- The tree's upper levels span hundreds of microns, and repair for slew put
-  buffers along those wires and sized the tree's buffers down.
-- Hold repair in the stages before the reference stage timed the removal
-  check without the reference's latency, which only that stage sets, read a
-  miss of about 4 ns there, and padded it with delay cells.
-- The reference stage then found removal met by 1 to 1.5 ns at the slow
-  corner, so the padding was more than removal called for.
+- The tree's upper levels span hundreds of microns, and repair for slew puts
+  buffers along those wires and sizes the tree's buffers down.
+- Hold repair in the stages before the reference stage times the removal
+  check without the reference's latency, which only that stage sets, reads a
+  miss of about 4 ns there, and pads it with delay cells.
+- The reference stage then finds removal met by 1 to 1.5 ns at the slow
+  corner, so the padding is more than removal calls for.
 
-Release 3.0 gives the capture registers a planned distribution. A tap buffer
-at the reset's multiplexer drives one branch per port, a row of sg13g2_buf_4
-repeaters at most 350 um apart on the line to the port's capture registers,
-placed clear of the macros, and repair leaves the tap, the repeaters and
-their nets alone. The stages before the reference stage leave the removal
-check at these registers out of their hold repair, and the reference stage
-adds delay cells, 0.72 ns each at the slow corner, for exactly what the
-removal check at the reference's latency misses, with 0.35 ns of margin.
-Sign-off's recovery and removal at the capture registers are in the README.
+The reference stage times the removal check at the references' latency. For
+each port it takes the worst removal slack at the capture registers at the
+slow corner and adds sg13g2_dlygate4sd3_1 delay cells, 0.72 ns each, in front
+of them for what that slack lacks of a 0.35 ns margin. In run so-08 it
+measured +1.301, +1.425, +0.319 and +1.224 ns for ports 0 to 3 and added one
+cell, on port 2. Release 1.x added eight on every port. Sign-off in so-08
+gives the capture registers' removal slack as +1.158 ns (slow), +0.642 ns
+(typical) and +0.345 ns (fast), at port 3, and their recovery slack as
++5.700 ns at the slow corner. A planned reset distribution for these
+registers was built for the square-die candidate and is described as a
+finding in section "Findings of the square-die candidate".
 
 RMII transmit
 ~~~~~~~~~~~~~
@@ -1494,40 +1619,9 @@ adjusted capacity. A smaller die needs a floorplan in which the column edges
 are not the only way across, such as SRAMs split over more, shorter columns,
 which is a change of the plan's macro rules rather than of the outline.
 
-Release 3.0: a square die at 85%
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-Release 3.0 was to carry release 2.0's function on a square die of at most
-7,618,000 um2, as a derivative with an outline of its own. The starting
-utilization of 53% set release 1.0's outline at RTL freeze and stays with
-releases 1.0 to 2.0, and no square die under the goal can keep it: the
-2,692,592 um2 of cells and SRAM at 53% need release 1.0's core. The
-derivative therefore starts at 65.6%, and must hold every other target of
-this specification.
-
-- The goal gives a side of at most 2,760.07 um.
-- The pad ring takes 362.88 um on each side (section "Pad ring"), so the
-  core is at most 2,034.31 um across, and 2,026.08 um (67 x 30.24 um) on
-  the site and row grid.
-- The die is 2,751.84 um square, 7,572,623 um2, 84.5% of release 1.0's.
-- Release 2.0's synthesis fills 65.6% of the core: 1,237,626 um2 of cells
-  and 1,454,966 um2 of SRAM in 4,104,999 um2.
-
-Scan replacement, the reset and scan-enable trees, repair and the spare cells
-take the core to 74.3% at detailed placement (run gr-04), against about 59%
-in release 2.0. The floorplan check holds the placed design to at most 75%.
-
-This outline was built with three macro arrangements of different topology
-(section "Macro placement", run gr-04). The nearest routes in detail without
-a violation and meets timing in the trial, but in every one of its 41 runs
-at least one of the four global routes ended over the derived capacity at
-the inner ends of the schedule SRAMs, by 1 to 4 tracks in its best variants,
-and the global route's overflow is the gate that detailed routing starts
-from. At 65.6% the global placer already spreads the
-cells at the least density the rows allow (0.62), so no placement setting
-has room to thin them there. The die goal is therefore missed again, release
-2.0 stays the product, and the flow keeps this outline and arrangement as
-release 3.0's candidate.
+A square die under the goal was laid out after release 2.0 as a candidate
+for a later release and was not released either. Its outline and results are
+in section "Findings of the square-die candidate".
 
 Pad ring
 ~~~~~~~~
@@ -1557,11 +1651,12 @@ Pad ring
 Each port's eight pads run ``rx_er``, ``crs_dv``, ``rxd[1]``, ``rxd[0]``,
 ``ref_clk``, ``txd[0]``, ``txd[1]``, ``tx_en`` from south to north, so the
 reference sits in the middle of its group. The 76 pads are 80 um wide and are
-spread evenly with pad fillers in every gap. On release 3.0's candidate die each pad row
-is 2,751.84 - 2 x (140 + 180) = 2,111.84 um long. West and east hold the
-most, 22 pads or 1,760 um, which leaves 15 um between neighbours (29 um on
-the south side and 76 um on the north side). The longest side needs a die of
-at least 2,400 um. Releases 1.0 to 2.0 had 2,353.76 um rows and 24 um gaps.
+spread evenly with pad fillers in every gap. In pl-03 each pad row is
+2,963.52 - 2 x (140 + 180) = 2,323.52 um long. West and east hold the most,
+22 pads or 1,760 um, which leaves at least 24 um between neighbours (40 um on
+the south side and 91 um on the north side). The longest side needs a die of
+at least 2,400 um. On release 1.0's fixed die of 2,993.76 um, which release
+2.0 keeps, each pad row is 2,353.76 um long.
 
 The ring's depth from the die edge is the sum of its parts, each from the
 kit, the assembly or the power budget:
@@ -1600,137 +1695,12 @@ kit, the assembly or the power budget:
        the site and row grid
 
 The seal ring, bond pad and pad cell take 320 um that no layout choice can
-return. The core ring is the one part that is wider than a rule needs. Its
-largest current, 25.1 mA at 1.25 times the peak workload, is 16% of the DC
-limit of a 10 um TopMetal2 ring, so current density alone would allow
-rings of about 2.3 um. Two rings of 3 um would bring the ring's depth to
-332.64 um (11 x 30.24 um) and allow a core of 2,056.32 um in a die of
-2,721.60 um (7,407,106 um2). The ring's width also sets the IR drop, which
-sign-off measured at 0.48% of the rail with the 10 um rings in release 2.0,
-and a narrower ring's drop was not analysed. Run gr-04 laid out that outline
-once with the release 3.0 arrangement (run RING): its global routes still
-ended 1 and 2 tracks over after repair, so the extra 30.24 um of core did not
-clear the overflow either. The flow keeps the rings and the 362.88 um depth.
+return. The core ring is the one part that is wider than a rule needs, and
+section "Findings of the square-die candidate" gives what narrower rings
+would allow and what they did in a trial.
 
 Macro placement
 ~~~~~~~~~~~~~~~
-
-This section describes release 3.0's candidate on the 2,026.08 um core,
-which the flow builds; release 2.0's arrangement follows as history.
-
-Macros are placed at R0 or MX only, because their supply pins run vertically
-on Metal4, and every macro's pins lie on one long edge, which faces a channel
-of the logic that it serves. Each macro keeps a 10 um halo, and 20 um along
-its pin edge, and three 75 um squares outside each inner macro corner are held
-to 30% cell density at placement. Macros stand at least 40 um apart.
-
-The SRAMs block Metal2 to Metal4, so a vertical wire can pass an SRAM row only
-beside its macros, and two 784.48 um macros side by side leave 457 um of the
-2,026.08 um core. Release 2.0's routes cross the middle of its core with
-about 2,200 vertical and 2,100 horizontal wires, and a micron of free width
-carries 2.9 vertical tracks with the derived adjustments. Release 3.0
-therefore keeps the two pairs of frame banks, the only SRAMs that must sit
-side by side, in rows along the north and south edges, with their pins facing
-the centre, where only the edge pads' few wires cross them. In the band
-between the rows no height holds more than one 784.48 um SRAM: the west
-schedule SRAM stands low and the east one high, and the descriptor SRAMs
-between them. Run gr-04 built this arrangement and two others and chose it
-by its global routes.
-
-.. list-table:: Macro places (release 3.0)
-   :header-rows: 1
-
-   * - Instance
-     - Lower left in the core (um)
-     - Orientation
-     - Pins face
-   * - ``u_fbank0``
-     - 208.32, 1655.64
-     - R0
-     - south, into the north channel
-   * - ``u_fbank2``
-     - 1033.44, 1655.64
-     - R0
-     - south, into the north channel
-   * - ``u_fbank1``
-     - 208.32, 34.02
-     - MX
-     - north, into the south channel
-   * - ``u_fbank3``
-     - 1033.44, 34.02
-     - MX
-     - north, into the south channel
-   * - ``u_sched0``
-     - 140.16, 597.24
-     - MX
-     - north, into the west band
-   * - ``u_sched1``
-     - 960.00, 1239.84
-     - R0
-     - south, into the east band
-   * - ``u_desc0``
-     - 140.16, 1069.74
-     - R0
-     - south, into the west band
-   * - ``u_desc1``
-     - 1469.28, 846.72
-     - MX
-     - north, into the east band
-
-The core starts 362.88 um inside the die on every side, so die coordinates
-add 362.88 um to these.
-
-.. list-table:: Regions of the core (release 3.0)
-   :header-rows: 1
-
-   * - Region
-     - Size (um)
-     - Contents
-   * - Edge channels
-     - 34 high, between the bank rows and the core's north and south edges
-     - the first cells behind the north and south pads; held to 10% cell
-       density at global placement, so that other logic stays out
-   * - Strips beside the bank rows
-     - 208 wide, the height of each bank row
-     - the first cells and transmit registers of the port pads beside the
-       rows, and the vertical wiring past the rows
-   * - Gaps between the banks
-     - 40.64 wide
-     - a few vertical wires; held to 10% at global placement
-   * - North and south channels
-     - the band's edge along each bank row's pins
-     - the frame bank controllers
-   * - Centre band
-     - 1,285 high, between the bank rows
-     - the schedule and descriptor SRAMs, the receive and transmit lanes
-       beside their pads, the schedule engines, queue managers, egress gates
-       and selects, the cycle timer, the address table, the host interface,
-       test control and BIST
-
-In every variant of the arrangement above, global routing ended over the
-capacity at the inner ends of the schedule SRAMs, by 1 to 4 tracks in the
-best ones, at the south-east corner of ``u_sched0`` and the south-west
-corner of ``u_sched1``, where the vertical wires past their rows turn. Run gr-04 lists the runs; moving the
-SRAMs, their orientation, the grid, the corner zones and the placement
-settings each moved or raised the overflow.
-
-The first arrangement of this kind had 60 um edge channels, 140 um strips and
-a 176 um gap between the banks. The placer filled the edge channels with
-logic, whose wires reached the centre through the gap, and global routing
-overflowed there by 479 tracks. Holding the edge channels and the gap to a
-low density moved the crowd to the 140 um strip east of ``u_sched1``, in
-front of port 2's receive pads. The arrangement above, with 34 um edge
-channels, 40.64 um gaps, 208 um strips beside the rows and ``u_sched1``
-moved 141 um further from the east edge, routed globally with no overflow
-after repair and in detail with no violation. The west strip beside
-``u_sched0`` and ``u_desc0`` is 140.16 um and is the tightest channel (98% of
-the Metal2 tracks that the adjustment leaves, at its fullest line in the
-trial's routes). Aligning those SRAMs to the bank column widened it to 208 um
-but moved the overflow to the south-west corner of ``u_sched1``, 4 gcell
-edges over, so the narrower strip stays.
-
-Releases 1.0 to 2.0
-^^^^^^^^^^^^^^^^^^^
 
 Coordinates are the lower-left corner of each macro in die coordinates, in
 pl-03, where the core starts at 362.88 um in both directions. Macros are
@@ -1885,57 +1855,35 @@ its grid and once without showed the grid's share:
      - 2,100,569
      - 5.3%
 
-The layer adjustment therefore covers only what the router cannot see,
-which is the cells' pin access. Every signal pin of a standard cell is on
-Metal1 and is reached by a via to Metal2. The via's landing takes its
-Metal2 track from wires that pass through the gcell. Release 2.0's netlist
-has 274,342 signal pins on 885,109 sites, 0.31 pins a site. A gcell holds
-15 sites in each of 1.9 rows, 28.6 sites, so rows filled with logic put 8.9
-pins in it, and 8.9 of the 15 Metal2 tracks are lost: an adjustment of
-0.59. Release 2.0's routes bear this out, with vias from Metal1 on 4.7
-Metal2 tracks of a gcell on average at its placement density of about one
-half, and on 9 at the 90th percentile. The wire that leaves a pin turns onto
-Metal3 through a via from Metal2 at 0.79 of the pins (3.7 Metal3 tracks per
-gcell against 4.7), which takes 7.0 of the 17 Metal3 tracks in full rows:
-0.41. Metal4 and Metal5 carry no pin access, so their adjustment is 0.
+A layer adjustment then cuts each layer's capacity further. Releases 1.0 to
+2.0 use adjustments that were chosen for detailed routing's run time, not
+derived from the layers, and cut Metal2 most because it carries the cells'
+pin access. The last column is what the router leaves of a gcell edge's
+tracks after the adjustment.
 
-.. list-table:: Global router layer adjustments
+.. list-table:: Global router layer adjustments (releases 1.0 to 2.0)
    :header-rows: 1
 
    * - Layer
-     - Releases 1.0 to 2.0
-     - Release 3.0 (derived)
-     - Tracks per gcell edge left to signals, release 3.0
+     - Adjustment
+     - Tracks per gcell edge left to signals
    * - Metal2
      - 0.65
-     - 0.59
-     - 6 of 15
+     - 5 of 15
    * - Metal3
      - 0.50
-     - 0.41
-     - 10 of 17
+     - 8 of 17
    * - Metal4
      - 0.15
-     - 0
-     - 15 of 15, less the stacks
+     - 12 of 15, less the stacks
    * - Metal5
      - 0.15
-     - 0
-     - 17 of 17, less the straps
+     - 14 of 17, less the straps
 
-Releases 1.0 to 2.0 used adjustments chosen for detailed routing's run time,
-not from the layers. Detailed routing that has been seen allows the derived
-values. Release 2.0's routes (run so-08, counted by
-``scripts/route_use.py``) used at most 14, 16, 15 and 15 tracks across one
-gcell edge on Metal2 to Metal5, and 8, 11, 12 and 11 at the 99th percentile.
-Of the 12 edges where Metal3 carried 16 tracks, 9 lie along the pin edge of
-``u_fbank0``, where there are no rows and so no pin access, and 3 in rows
-of the north channel and the north edge channel. In gr-03's layout at 85%,
-detailed routing ended clean with 16 of 17 Metal3 tracks used across edges
-in the rowless centre channel, where the router had allowed 8. The derived
-values were committed before any release 3.0 arrangement was judged. A
-change of them needs a detailed-routing result that calls for it, recorded
-in a run.
+Global routing with no overflow against this adjusted capacity is the gate
+that detailed routing starts from. Adjustments derived from the cells' pin
+access, which the square-die candidate used, are in section "Findings of the
+square-die candidate".
 
 Power grid
 ~~~~~~~~~~
@@ -2133,3 +2081,392 @@ head of chain 0, right after ``scan_in[0]``, and a lock-up latch
      - 85
    * - ``scan_en`` tree
      - 15,384 loads, 2,201 buffers in 4 levels
+
+Findings of the square-die candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After release 2.0, a candidate for a release 3.0 put release 2.0's function
+on a square die under the die goal of 7,618,000 um2. It was laid out and
+signed off for study (runs gr-04 and so-09) and was not released, because
+the global routes of every arrangement ended over capacity. Its flow stands
+at commit adedc8d. The sections above describe release 2.0's flow, which is
+the one that make builds. The findings below are kept for a later layout at
+a smaller die, and none of them is part of release 2.0.
+
+Square outline
+^^^^^^^^^^^^^^
+
+The candidate was a derivative with an outline of its own. The starting
+utilization of 53% set release 1.0's outline at RTL freeze and stays with
+releases 1.0 to 2.0, and no square die under the goal can keep it, because
+the 2,692,592 um2 of cells and SRAM at 53% need release 1.0's core. The
+candidate therefore started at 65.6%, and it had to hold every other target
+of this specification.
+
+- The goal gives a side of at most 2,760.07 um.
+- The pad ring takes 362.88 um on each side (section "Pad ring"), so the
+  core is at most 2,034.31 um across, and 2,026.08 um (67 x 30.24 um) on
+  the site and row grid.
+- The die is 2,751.84 um square, 7,572,623 um2, 84.5% of release 1.0's.
+- Release 2.0's synthesis fills 65.6% of the core: 1,237,626 um2 of cells
+  and 1,454,966 um2 of SRAM in 4,104,999 um2.
+
+Scan replacement, the reset and scan-enable trees, repair and the spare cells
+took the core to 74.3% at detailed placement (run gr-04), against about 59%
+in release 2.0, and the candidate's floorplan check held the placed design to
+at most 75%. At 65.6% the global placer already spreads the cells at the
+least density that the rows allow (0.62), so no placement setting has room
+to thin them.
+
+On the candidate's die each pad row is 2,751.84 - 2 x (140 + 180) =
+2,111.84 um long. West and east hold 22 pads or 1,760 um, which leaves 15 um
+between neighbours (29 um on the south side and 76 um on the north side).
+
+Narrower core rings (run RING)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Of the ring's depth (section "Pad ring"), only the core ring is wider than a
+rule needs. Its largest current, 25.1 mA at 1.25 times the peak workload, is
+16% of the DC limit of a 10 um TopMetal2 ring (section "Power, IR drop and
+electromigration estimate"), so current density alone would allow rings of
+about 2.3 um. Two rings of 3 um would bring the ring's depth to 332.64 um
+(11 x 30.24 um) and allow a core of 2,056.32 um in a die of 2,721.60 um
+(7,407,107 um2). The ring's width also sets the IR drop, which sign-off
+measured at 0.48% of the rail with the 10 um rings in release 2.0 (run
+so-08). The drop of a narrower ring was not analysed.
+
+Run gr-04 laid out that outline once with the candidate's arrangement (run
+RING), at 63.7% starting utilization, with the 30.24 um gained spread over
+the gap between the banks and the centre band. Its four global routes ended
+0, 1, 0 and 2 tracks over the derived capacity, so the wider core did not
+clear the overflow either, and the candidate kept the 10 um rings and the
+362.88 um depth.
+
+Edge-row arrangement
+^^^^^^^^^^^^^^^^^^^^
+
+The candidate placed its macros at R0 or MX only, as release 2.0 does, with
+every macro's pins on one long edge, which faces a channel of the logic that
+it serves. Each macro kept a 10 um halo, and 20 um along its pin edge, three
+75 um squares outside each inner macro corner were held to 30% cell density
+at placement, and macros stood at least 40 um apart.
+
+The SRAMs block Metal2 to Metal4, so a vertical wire can pass an SRAM row
+only beside its macros, and two 784.48 um macros side by side leave 457 um of
+the 2,026.08 um core. Release 2.0's routes (run so-08) cross the middle of
+its core with about 2,200 vertical and 2,100 horizontal wires, and a micron of
+free width carries 2.9 vertical tracks with the derived adjustments (run
+gr-04). The candidate therefore put the two pairs of frame banks, the only
+SRAMs that must sit side by side, in rows along the north and south edges,
+with their pins facing the centre, where only the edge pads' few wires cross
+them. In the band between the rows no height held more than one 784.48 um
+SRAM. The west schedule SRAM stood low and the east one high, with the
+descriptor SRAMs between them.
+
+.. list-table:: Macro places of the square-die candidate
+   :header-rows: 1
+
+   * - Instance
+     - Lower left in the core (um)
+     - Orientation
+     - Pins face
+   * - ``u_fbank0``
+     - 208.32, 1655.64
+     - R0
+     - south, into the north channel
+   * - ``u_fbank2``
+     - 1033.44, 1655.64
+     - R0
+     - south, into the north channel
+   * - ``u_fbank1``
+     - 208.32, 34.02
+     - MX
+     - north, into the south channel
+   * - ``u_fbank3``
+     - 1033.44, 34.02
+     - MX
+     - north, into the south channel
+   * - ``u_sched0``
+     - 140.16, 597.24
+     - MX
+     - north, into the west band
+   * - ``u_sched1``
+     - 960.00, 1239.84
+     - R0
+     - south, into the east band
+   * - ``u_desc0``
+     - 140.16, 1069.74
+     - R0
+     - south, into the west band
+   * - ``u_desc1``
+     - 1469.28, 846.72
+     - MX
+     - north, into the east band
+
+The core started 362.88 um inside the die on every side, so die coordinates
+add 362.88 um to these.
+
+.. list-table:: Regions of the core of the square-die candidate
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - Edge channels
+     - 34 high, between the bank rows and the core's north and south edges
+     - the first cells behind the north and south pads; held to 10% cell
+       density at global placement, so that other logic stays out
+   * - Strips beside the bank rows
+     - 208 wide, the height of each bank row
+     - the first cells and transmit registers of the port pads beside the
+       rows, and the vertical wiring past the rows
+   * - Gaps between the banks
+     - 40.64 wide
+     - a few vertical wires; held to 10% at global placement
+   * - North and south channels
+     - the band's edge along each bank row's pins
+     - the frame bank controllers
+   * - Centre band
+     - 1,285 high, between the bank rows
+     - the schedule and descriptor SRAMs, the receive and transmit lanes
+       beside their pads, the schedule engines, queue managers, egress gates
+       and selects, the cycle timer, the address table, the host interface,
+       test control and BIST
+
+The edge zones held the channels in front of the north and south pads to 10%
+during global placement only. Held through legalization too, they left those
+pads' first cells and output registers 150 to 500 um from their pads
+(``spi_mosi`` 383 um, the ``sync_cycle`` register 500 um). Taken off right
+after global placement, they left every north and south pad's cells 47 to
+75 um away (run gr-04, R5), against 45 to 91 um in release 2.0.
+
+Run gr-04 built this arrangement (A) and two others of different topology
+and chose it by its global routes. Release 1.0's two macro columns (C) leave
+only 457 um of free width over 983 um of the core's height, and ended the
+global-route stage 1,041 gcell edges and 3,757 tracks over after repair. The
+edge rows with the schedule SRAMs in a centre column (B), their pins facing
+each other across a 168 um channel closed at its ends by the descriptor
+SRAMs, ended 1,517 edges and 4,204 tracks over.
+
+The first version of A had 60 um edge channels, 140 um strips and a 176 um
+gap between the banks. The placer filled the edge channels with logic, whose
+wires reached the centre through the gap, and global routing overflowed there
+by 479 tracks after repair. Holding the edge channels and the gap to a low
+density (A') moved the crowd to the 140 um strip east of ``u_sched1``, in
+front of port 2's receive pads. The arrangement in the tables above (A''),
+with 34 um edge channels, 40.64 um gaps, 208 um strips beside the rows and
+``u_sched1`` moved 141 um further from the east edge, ended the global-route
+stage with no overflow after repair and routed in detail with no violation.
+The reference stage's first global route of A'' was still 2 tracks over, and
+no later run repeated its zero after repair in the global-route stage. The
+west strip beside ``u_sched0`` and ``u_desc0`` is 140.16 um and is the
+tightest channel (98% of the Metal2 tracks that the adjustment leaves, at its
+fullest line in the trial's routes, against 44% in release 2.0's 160 um
+strip). Aligning those SRAMs to the bank column widened it to 208 um but
+moved the overflow to the south-west corner of ``u_sched1``, 4 gcell edges
+over (run gr-04), so the narrower strip stayed.
+
+Global routing capacity derived from pin access
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The candidate replaced release 2.0's layer adjustments by ones derived from
+the layers, which were committed before any of its arrangements was judged.
+The router already takes off what the layout blocks (section "Global routing
+capacity"), so the adjustment needs to cover only what the router cannot see,
+which is the cells' pin access. Every signal pin of a standard cell is on
+Metal1 and is reached by a via to Metal2. The via's landing takes its Metal2
+track from wires that pass through the gcell. Release 2.0's netlist has
+274,342 signal pins on 885,109 sites, 0.31 pins a site. A gcell holds 15
+sites in each of 1.9 rows, 28.6 sites, so rows filled with logic put 8.9
+pins in it, and 8.9 of the 15 Metal2 tracks are lost, which gives an
+adjustment of 0.59. Release 2.0's routes bear this out, with vias from Metal1
+on 4.7 Metal2 tracks of a gcell on average at its placement density of about
+one half, and on 9 at the 90th percentile. The wire that leaves a pin turns
+onto Metal3 through a via from Metal2 at 0.79 of the pins (3.7 Metal3 tracks
+per gcell against 4.7), which takes 7.0 of the 17 Metal3 tracks in full rows
+and gives 0.41. Metal4 and Metal5 carry no pin access, so their adjustment
+is 0.
+
+.. list-table:: Derived layer adjustments of the square-die candidate
+   :header-rows: 1
+
+   * - Layer
+     - Releases 1.0 to 2.0
+     - Derived
+     - Tracks per gcell edge left to signals, derived
+   * - Metal2
+     - 0.65
+     - 0.59
+     - 6 of 15
+   * - Metal3
+     - 0.50
+     - 0.41
+     - 10 of 17
+   * - Metal4
+     - 0.15
+     - 0
+     - 15 of 15, less the stacks
+   * - Metal5
+     - 0.15
+     - 0
+     - 17 of 17, less the straps
+
+Detailed routing that has been seen allows the derived values. Release 2.0's
+routes (run so-08, counted by ``scripts/route_use.py``) used at most 14, 16,
+15 and 15 tracks across one gcell edge on Metal2 to Metal5, and 8, 11, 12
+and 11 at the 99th percentile. Of the 12 edges where Metal3 carried 16
+tracks, 9 lie along the pin edge of ``u_fbank0``, where there are no rows and
+so no pin access, and 3 in rows of the north channel and the north edge
+channel. In gr-03's layout at 85%, detailed routing ended clean with 16 of 17
+Metal3 tracks used across edges in the rowless centre channel, where the
+router had allowed 8. The detailed routes of A'' used at most 13, 17, 15 and
+17 tracks on Metal2 to Metal5, and 8, 12, 13 and 14 at the 99th percentile,
+against the derived 6, 10, 15 and 17 that global routing allows (run gr-04).
+
+The choice of adjustments decides the gate. A'' passed the global-route
+stage only under the derived ones. Routed without timing on the same
+database, it was 2 tracks over on 2 edges under the derived adjustments and
+43 tracks over on 42 edges under release 2.0's (run gr-04). A change of the
+derived values needs a detailed-routing result that calls for it, recorded in
+a run.
+
+Why the candidate was not released
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Global routing with no overflow against the adjusted capacity is the gate
+that detailed routing starts from. The candidate routed globally four times:
+the global-route stage's first route and its route after repair, then the
+reference stage's two. In every run of arrangement A that run gr-04 lists, at
+least one of the four ended over the derived capacity, by 1 to 4 tracks in
+its best variants. The best of them are these:
+
+.. list-table:: Best global routes of the square-die candidate (run gr-04)
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Tracks over, four routes
+   * - A''
+     - the arrangement above, before the fixes of the floorplan's review
+     - 1, 0, 2, 0
+   * - V1
+     - the fixes, with the grid straps moved 21.7 um, off the end of
+       ``u_sched0``
+     - 0, 0, 2, 3
+   * - K1
+     - the fixes, with the reset branches on paths clear of the SRAMs, the
+       grid straps moved, rows in the gaps between the banks and spare
+       columns there
+     - 2, 1, 1, 3
+   * - S1
+     - K1 with spare groups that reach every row, the candidate's flow as
+       committed
+     - 0, 0, 2, 2
+   * - RING
+     - S1 with 3 um core rings and a 2,056.32 um core
+     - 0, 1, 0, 2
+
+The overflow lay at the inner ends of the schedule SRAMs, mostly at the
+south-east corner of ``u_sched0`` and the south-west corner of ``u_sched1``,
+on Metal2 and Metal4, where the vertical wires past their rows turn: the
+frame banks' read data between the bank rows and the egress selects, the
+repair buffers on those nets, the schedule SRAMs' own pins and the BIST bus
+from the centre. Each end leaves 1,101 to 1,242 um of free width at its
+height, about 43% used on average, but the router keeps those wires next to
+the end and leaves 1 to 4 tracks short after its rounds. Moving either SRAM,
+its orientation, the descriptor SRAMs, the grid's straps and stacks, the
+corner zones, the gaps' rows, the placement's mode and the clock tree's rules
+each moved or raised the overflow, and none removed it.
+
+The layouts themselves were sound in the back end's own extraction. K1 and
+S1 routed in detail with no violation and no antenna net, S1 in 14 s. K1 met
+timing in every mode at both corners (worst setup +0.403 ns, worst hold
++0.085 ns at the fast corner, removal +0.255 ns at the fast corner). S1 gave
+setup +0.406 ns (slow) and +0.496 ns (fast), hold +0.250 ns and +0.109 ns in
+the functional mode (+0.076 ns at the fast corner in the shift mode) and
+removal +0.207 ns (fast).
+
+Run so-09 signed off S1's layout with ``make signoff`` from a clean checkout
+at 24500d2 and printed SIGNOFF FAIL: 26 passed, with drc, goals and record
+failed and routing open. Setup and hold with 5% OCV closed in every mode at
+all three corners (63 of 63), electrical limits passed (28 of 28), LVS passed
+(26 of 26), static IR drop was 4.81 mV (0.40%) on VDD and 3.93 mV (0.33%) on
+VSS, and scan shift passed through the four chains (4,004, 4,004, 4,004 and
+4,003). Its figures were 93.2 mW, setup +0.530 ns, hold +0.075 ns and 6.02 m
+of wire. DRC failed two fill density rules (below). The goals check failed on
+the pending row, because the candidate's die meets the goal and the command
+asks for the row to be removed, and the row stayed because nothing was
+released. The record check failed against release 2.0's recorded figures, as
+expected for another outline. The project's own route-overflow check failed
+on the reference stage's two routes, 2 tracks each. Release 2.0 therefore
+stays the product, and the die goal stays open with its best square figure,
+7,572,623 um2.
+
+Planned reset of the capture registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The candidate gave the capture registers a planned reset distribution in
+place of the shared tree (section "Reset of the capture registers"). A tap
+buffer (sg13g2_buf_8) at the functional reset's multiplexer drove one branch
+per port, a row of sg13g2_buf_4 repeaters at most 350 um apart on a path to
+the port's capture registers that passes clear of the macros and their halos.
+Repair left the tap, the repeaters and their nets alone. The stages before
+the reference stage left the removal check at these registers out of their
+hold repair, because without the references' latency it reads a miss of
+about 4 ns that is not there, and hold repair after the tree had put six
+delay cells in front of each branch. The reference stage then added delay
+cells, 0.72 ns each at the slow corner, for exactly what the removal check at
+the references' latency missed, with 0.35 ns of margin.
+
+In K1 the reference stage sized 4 or 5 delay cells a port from removal misses
+of 2.27 to 2.86 ns, against up to 33 cells and 7 ns in the shared tree, and
+the back end's extraction gave removal +0.255 ns (fast) in K1 and +0.207 ns
+(fast) in S1 (run gr-04). The first version of the branch placed its
+repeaters on a straight line, two of them inside ``u_sched0``, and hung the
+four branches on the root of the 15,268-load reset tree (design review, R63).
+The branch does not cause the overflow, because K1 without it (AB1) ended 2,
+3, 2 and 1 tracks over. Run so-09 closed setup and hold in every mode, but
+its record gives no separate removal figure at these registers.
+
+Decap and spare groups
+^^^^^^^^^^^^^^^^^^^^^^
+
+After the clock tree 32.3% of the candidate's row area was free, against
+50.5% in release 2.0. Decap to 62% of it left 12.3% of the row area, and hold
+repair after global routing found packed rows (design review, R61). The
+candidate inserted decap to 60.5% of the free area instead of 62%, since
+repair after decap only takes free area, which raises the share. S1 ended at
+63.3% (run gr-04).
+
+Release 2.0's spare groups reach the logic that is placed at the spares
+stage. On the candidate's trial routes five instances lay over 200 um from a
+group (the ``rst_n`` pad's buffer in the gap between the south banks at
+414 um), and groups whose grid point fell on a bank were split across it
+(design review, R62). In K1, repair buffers placed after the spares stage in
+the 40 um gap between two banks stood 221 um from the nearest group. The
+candidate's spare groups therefore reach every row:
+
+- Every row counts, sampled every 60 um, with 150 um of reach. The check
+  measures 200 um from each group's centre after legalization, which lay up
+  to 45 um further than the grid point.
+- A group site that falls on a macro moves to the nearest side with room for
+  the whole group, clear of the pin-edge keep-out.
+- The core side of every signal pad counts as logic that a group must reach.
+- Where no row of cells fits, as in a gap between banks, the group's cells
+  stand in one column.
+
+S1 had 118 groups of 6 cells, 1.02% of the instances, with the farthest
+instance 166 um away at the spares stage. The project's spare check on S1's
+final layout found 118 groups, 0.90% of the instances, with the farthest
+instance 167 um away (run gr-04). Release 2.0 has 100 groups, 0.88%, with the
+farthest instance 180 um away (run so-08).
+
+Fill density on a smaller die
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run so-09's DRC failed two fill density rules: the global GatPoly density
+was under 15% (GFil.g, 1 marker), and the Metal2 coverage was under 25% in
+three 800 x 800 um windows (M2Fil.h). The fill stage, sized for release
+2.0's die, falls short on the smaller one. Neither the review of the
+candidate's floorplan nor run gr-04 measured fill, so so-09 is the only
+figure.

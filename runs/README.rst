@@ -275,3 +275,7 @@ hold repair.
      - LVS 26 of 26; DRC 3 of 5 (two fill density rules)
      - die 7,572,623 um2
      - `so-09 <so-09.rst>`_
+
+The die goal of release 2.0, which runs gr-03, gr-04 and so-09 tried and
+missed, has one record of its own across those runs:
+`die_goal <die_goal.rst>`_.
