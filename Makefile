@@ -27,6 +27,12 @@ ifneq ($(wildcard flow/handoff.mk),)
 include flow/handoff.mk
 endif
 
+# Metal-only changes on the released database, which add their sign-off targets to SIGNOFF_CHANGES
+SIGNOFF_CHANGES :=
+ifneq ($(wildcard eco/eco.mk),)
+include eco/eco.mk
+endif
+
 # Protocol models, which run outside CI
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -87,7 +93,7 @@ signoff-design:
 # Each chain runs its steps in order and stops at its first failure. Run one after the other, the
 # two took 22.9 minutes, 13.4 of them in the mutant check, whose time follows the locked bench's.
 CI_RTL_STEPS ?= signoff-design bench-4state
-CI_LAYOUT_CHAIN ?= synth $(CI_LAYOUT_STEPS) equivalence early
+CI_LAYOUT_CHAIN ?= synth $(CI_LAYOUT_STEPS) equivalence early eco2-design
 CI_DIR := build/ci
 
 ci:
@@ -107,15 +113,29 @@ ci:
 	  passed=$$((passed + chain_passed)); failed=$$((failed + chain_failed)); done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Whole sign-off of the final layout, which the layout names as SIGNOFF_INPUTS
+# Whole sign-off of the final layout, which the layout names as SIGNOFF_INPUTS, and of each change to it
 # The project's checks keep their logs for the sign-off checklist, and each is shown to fail on its bad input.
 # A release run that moves the main figures writes them to runs/signoff.csv: make signoff SIGNOFF_ARGS=--record
+# Each change starts from the release's final database as soon as it is built and is signed off beside
+# the release, since each sign-off spends most of its time in one single-threaded DRC deck. Their logs
+# are printed in order at the end.
 SIGNOFF_ARGS ?=
-signoff: $(SIGNOFF_INPUTS)
+SIGNOFF_LOGS := build/signoff-logs
+.PHONY: signoff-release
+signoff-release: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory checks-log; \
 	if grep -L '^exit 0$$' $(CHECKS_BUILD)/logs/*.log | grep -q .; then echo "checks: failed:"; grep -L '^exit 0$$' $(CHECKS_BUILD)/logs/*.log; status=1; \
 	else echo "checks: all passed"; fi; \
 	$(MAKE) --no-print-directory checks-fail || status=1; exit $$status
+
+signoff: $(SIGNOFF_INPUTS)
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; status=0; \
+	for target in signoff-release $(SIGNOFF_CHANGES); do \
+	  { $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$target.status; } & \
+	  echo "signoff: $$target started, log $(SIGNOFF_LOGS)/$$target.log"; done; wait; \
+	for target in signoff-release $(SIGNOFF_CHANGES); do echo "signoff: $$target"; cat $(SIGNOFF_LOGS)/$$target.log; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$target.status 2> /dev/null)" != 0 ]; then echo "signoff: $$target failed"; status=1; fi; done; \
+	exit $$status
 
 FORCE:

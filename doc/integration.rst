@@ -287,7 +287,11 @@ with the reference scheme, so take them from the scan chain report of the
 release database. Make capture patterns from the netlist of the release you
 test: release 1.1 keeps the chains of release 1.0, but the lowest bit of each
 event counter captures differently where a clear meets a count, and release
-2.0 is laid out afresh, so its chains and their order are its own.
+2.0 is laid out afresh, so its chains and their order are its own. Release
+2.1 keeps release 2.0's chains. Its ``READ_CLEAR`` register is a spare
+register on no chain, so its value is unknown in capture, and it selects the
+clear strobe of all 20 counters: treat it as an unknown when you make
+patterns for release 2.1.
 
 In normal operation tie ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and
 ``bist_en`` low, and leave ``scan_out[3:0]``, ``bist_done`` and ``bist_fail``
@@ -299,12 +303,15 @@ Known limits of behaviour
 - A receive lane stores no express frame while it holds a preemptable frame
   between fragments, and such a frame leaves ``RX_STAMP`` unchanged
   (Lippe-IRT interface, section "Register map").
-- A read of a counter followed by a clear removes every count made between
-  the read and the clear. With back-to-back transfers at 20 MHz that window is
-  about 5.3 us (530 core cycles), longer at a slower SCK. Releases 1.1 and 2.0
-  keep the count of the clear's own cycle, which release 1.0 lost; no register
-  tells the releases apart, and software need not, since they differ by that one
-  cycle (Lippe-IRT interface, section "Where requests meet").
+- With ``READ_CLEAR`` at 0, and on releases before 2.1, a read of a counter
+  followed by a clear removes every count made between the read and the
+  clear. With back-to-back transfers at 20 MHz that window is about 5.3 us
+  (530 core cycles), longer at a slower SCK. Releases 1.1 and 2.0 keep the
+  count of the clear's own cycle, which release 1.0 lost, and differ from it
+  by that one cycle alone. Release 2.1 adds clear-on-read: set ``READ_CLEAR``
+  and read each counter within its interval (Lippe-IRT specification, section
+  "Counter reads (release 2.1)"). Writing 1 to the bit and reading it back
+  tells release 2.1 from the earlier ones; write reserved bits as 0.
 - A host write to a schedule entry that the schedule engine reads in the same
   cycle waits up to 2 cycles, and the engine reads the old entry.
 - Change ``HOST_CELLS`` only while ``switch_en`` is 0.

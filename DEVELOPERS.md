@@ -37,20 +37,42 @@ in for it.
 ## Changes after a release
 
 The RTL, constraints and layout scripts of a release stay as they are at its
-commit. A metal-only change to a released database is a patch applied to a
-copy of the sources and a scripted stage on the routed release database that
-rewires spare cells and routes only the touched nets, with a sign-off
-configuration of its own whose `[frozen]` table holds the change to metal.
-Change 1 was made that way in release 1.1; its patch, stage and checks stand
-at release 1.1's commit and no longer in the main build, since the patch is
-now part of the RTL. The README's Releases table says how each release is
-rebuilt from its commit.
+commit, so that make rebuilds its database. A metal-only change to a released
+database is a patch applied to a copy of the sources and a scripted stage on
+the routed release database that rewires spare cells and routes only the
+touched nets, with a sign-off configuration of its own whose `[frozen]` table
+holds the change to metal.
+
+Change 2, release 2.1's counter reads that clear, is made that way on
+release 2.0:
+
+| Part | What it is |
+|---|---|
+| `eco/eco2.patch` | the RTL and testbench change, which make applies to a copy in `build/eco2/src` |
+| `eco/eco2.tcl` | the stage on release 2.0's routed database |
+| `signoff/lippe_irt_eco2.toml` | the change's sign-off configuration, with the same limits and its `[frozen]` table |
+| `make eco2` | the changed database, its GDS and views, and the synthesis of the patched copy |
+| `make eco2-design` | the design description and testbench of the patched copy |
+| `make signoff-eco2` | the change's sign-off, then its own checks and each of them on its bad input |
+| `make eco2-handoff RUN=NAME` | the change's hand-off views in `build/handoff-eco2/` |
+| `make eco2-fault-fail` | the change's testbench runs on copies of the patched RTL with one fault put in, each of which must fail |
+
+`make signoff` builds release 2.0 and then signs off the release and the
+change side by side, because each sign-off spends most of its time in one
+single-threaded DRC deck. Each writes its own log in `build/signoff-logs/`,
+and the logs are printed in order at the end.
+
+Change 1 was made the same way in release 1.1. Its patch, stage and checks
+stand at release 1.1's commit (5ea7a9f) and no longer in the main build,
+since the patch is now part of the RTL. The README's Releases table says how
+each release is rebuilt from its commit.
 
 The router held back by such a change keeps a non-default rule's spacing only
 around the net that it routes. The clock trunks are held, so a change's stage
 routes its touched nets under the trunks' rule and clears the rule after, and
 measures the changed wires against every trunk's spacing, which the sign-off
-command does not judge.
+command does not judge. For change 2, `make eco2-check-trunk-spacing` makes
+that measurement.
 
 `make race-fail` runs the counter race on copies of the sources with faults
 put in, and `make checks-fail` calls it.
