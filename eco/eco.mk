@@ -103,13 +103,19 @@ eco2-checks-log:
 	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) CHECK_LOGS=$(ECO2_CHECKS)/logs checks-log
 
 # Whole sign-off of the change, then its own checks with their logs
+# The change's runs on faulty copies need only the patched sources, so they run beside the sign-off.
 signoff-eco2: eco2
+	@mkdir -p $(ECO2_CHECKS); rm -f $(ECO2_CHECKS)/fault-fail.*; \
+	{ $(MAKE) --no-print-directory eco2-fault-fail > $(ECO2_CHECKS)/fault-fail.log 2>&1; echo $$? > $(ECO2_CHECKS)/fault-fail.status; } & \
 	signoff run $(ECO2_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory eco2-checks-log; \
 	if grep -L '^exit 0$$' $(ECO2_CHECKS)/logs/*.log | grep -q .; then echo "eco2 checks: failed:"; \
 	  grep -L '^exit 0$$' $(ECO2_CHECKS)/logs/*.log; status=1; \
 	else echo "eco2 checks: all passed"; fi; \
-	$(MAKE) --no-print-directory eco2-checks-fail || status=1; exit $$status
+	$(MAKE) --no-print-directory eco2-checks-fail || status=1; \
+	wait; cat $(ECO2_CHECKS)/fault-fail.log; \
+	if [ "$$(cat $(ECO2_CHECKS)/fault-fail.status 2> /dev/null)" != 0 ]; then echo "eco2-fault-fail: failed"; status=1; fi; \
+	exit $$status
 
 # Changed wires keep the clock trunks' non-default spacing, which sign-off does not judge
 .PHONY: eco2-check-trunk-spacing
@@ -117,7 +123,7 @@ eco2-check-trunk-spacing:
 	$(PYTHON) eco/neighbours.py --base $(ECO2_START_DEF) --changed $(ECO2_LAYOUT)/final.def --rule-spacing
 
 # Show that the spares check fails when a spare that the change wired is left off its list,
-# the trunk check when a changed wire runs one track beside a trunk, and the change's runs on faulty RTL
+# and the trunk check when a changed wire runs one track beside a trunk
 eco2-checks-fail eco2-fault-fail: CHECKS_BUILD := $(ECO2_CHECKS)
 eco2-checks-fail:
 	@mkdir -p $(ECO2_CHECKS)/bad
@@ -127,19 +133,22 @@ eco2-checks-fail:
 	@$(PYTHON) tests/cases/trunk_neighbour.py --def $(ECO2_LAYOUT)/final.def --out $(ECO2_CHECKS)/bad/eco2_trunk.def
 	@$(call expect-failure,eco2_trunk_spacing,$(PYTHON) eco/neighbours.py --base $(ECO2_LAYOUT)/final.def \
 	  --changed $(ECO2_CHECKS)/bad/eco2_trunk.def --rule-spacing,inside the spacing of)
-	@$(MAKE) --no-print-directory eco2-fault-fail
 
 # Show that each run of the change fails on a copy of the patched RTL with one fault put in
-# Each case names its sed script in tests/cases/read_clear, the file it changes, the run and the failure.
-ECO2_FAULT_CASES :=
+# Each case names its sed script in tests/cases/read_clear, the file it changes, the run and its failure,
+# with a dot for each space or comma.
+ECO2_FAULT_CASES := bit_not_reset:rtl/host_regs.v:read_clear_mode:CONTROL.after.the.chip.reset \
+  clear_always:rtl/host_regs.v:read_clear_sum:reads.sum.to.[0-9]*..the.bench.counted \
+  bit_not_reset:rtl/host_regs.v:read_clear_race:read_clear_race..CONTROL.after.rst_n \
+  clear_always:rtl/host_regs.v:counter_top:counter_top..SCHED_MISS.0..at.the.top
 .PHONY: eco2-fault-fail
 eco2-fault-fail: $(ECO2_DESIGN)
 	@if [ -z "$(ECO2_FAULT_CASES)" ]; then echo "eco2-fault-fail: no fault cases"; exit 1; fi
 	@mkdir -p $(ECO2_CHECKS)/bad
-	@$(foreach case,$(ECO2_FAULT_CASES),$(call expect-failure,fault_$(word 1,$(subst :, ,$(case))),$(PYTHON) eco/fault_case.py \
+	@$(foreach case,$(ECO2_FAULT_CASES),$(call expect-failure,fault_$(word 1,$(subst :, ,$(case)))_$(word 3,$(subst :, ,$(case))),$(PYTHON) eco/fault_case.py \
 	  --design $(ECO2_DESIGN) --config $(ECO2_CONFIG) --source $(ECO2_SRC) --file $(word 2,$(subst :, ,$(case))) \
 	  --sed tests/cases/read_clear/$(word 1,$(subst :, ,$(case))).sed --run $(word 3,$(subst :, ,$(case))) \
-	  --out $(ECO2_DIR)/faults/$(word 1,$(subst :, ,$(case))),$(word 4,$(subst :, ,$(case))));)
+	  --out $(ECO2_DIR)/faults/$(word 1,$(subst :, ,$(case)))_$(word 3,$(subst :, ,$(case))),$(word 4,$(subst :, ,$(case))));)
 
 # Hand-off views of the change's database, as the release's are made
 .PHONY: eco2-handoff

@@ -1,0 +1,1 @@
+s/else if (count \&\& (value != 16'hFFFF))/else if (count)/
