@@ -1448,9 +1448,8 @@ reason for none. The runs named are those of the change's testbench, and
      - medium
      - The change has its own sign-off configuration with the release's
        limits, which ``make signoff`` runs beside the release's, and the
-       specification says so (section "Layout of the change"). No run of it
-       is recorded yet.
-     - The change's sign-off run.
+       specification says so (section "Layout of the change").
+     - The change's sign-off run, so-10 (``runs/so-10.rst``).
 
 The following cases were also worked through against the change's RTL and
 its stage, and found sound. A counter write at ``READ_CLEAR`` 1 reaches no
@@ -1464,3 +1463,29 @@ clears ``READ_CLEAR`` together with the counters. The stage moves only the
 input of the buffer that drives the counters' clears and one input of the
 gate of read data bit 3, so every other register's strobe, the ``TIME_LO``
 holding register's included, is release 2.0's.
+
+The bench of change 2 also found one case in release 2.0's own function,
+which stays open and is not changed by release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C22
+     - A frame that starts on a port before a cut-through window opens and is
+       still arriving when it opens made both egress ports of that window send
+       56 preamble dibits with no start delimiter, and the window counted no
+       ``SCHED_MISS``. The specification does not say what a window does with
+       a frame already in progress.
+     - medium
+     - None in release 2.1, which is metal-only for the counters. The case is
+       listed as a weakness, and ``+test=read_clear_sum`` keeps its frames
+       clear of the windows so that its sums do not rest on it.
+     - Not tested: no run of the bench makes the case on purpose; it was seen
+       once while ``+test=read_clear_sum`` was written, and its cause is not
+       traced.
