@@ -275,6 +275,24 @@ hold repair.
      - LVS 26 of 26; DRC 3 of 5 (two fill density rules)
      - die 7,572,623 um2
      - `so-09 <so-09.rst>`_
+   * - rb-2.0
+     - release 2.0 rebuilt by make backend from a clean clone of bff23cf, the layout's scripts back at 0821f05's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final DEF, netlist, database, GDS digest and views equal to so-08's
+     - `rebuild-2.0 <rebuild-2.0.rst>`_
+   * - eco2-01
+     - change 2's stage on release 2.0's routed database, with a partial sign-off
+     - +0.570 slow (stage's own timing); sign-off slack 63 of 63
+     - 0
+     - +0.241 slow (stage's own timing)
+     - 
+     - 0 router violations; LVS 25 of 25
+     - six spares of three groups, 20 nets, 2,784 um of wire, 0 cells added or moved
+     - `eco2-01 <eco2-01.rst>`_
 
 The die goal of release 2.0, which runs gr-03, gr-04 and so-09 tried and
 missed, has one record of its own across those runs:
