@@ -113,14 +113,11 @@ ci:
 	  passed=$$((passed + chain_passed)); failed=$$((failed + chain_failed)); done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Whole sign-off of the final layout, which the layout names as SIGNOFF_INPUTS, and of each change to it
+# Whole sign-off of the final layout, which the layout names as SIGNOFF_INPUTS, then of each change to it
 # The project's checks keep their logs for the sign-off checklist, and each is shown to fail on its bad input.
 # A release run that moves the main figures writes them to runs/signoff.csv: make signoff SIGNOFF_ARGS=--record
-# Each change starts from the release's final database as soon as it is built and is signed off beside
-# the release, since each sign-off spends most of its time in one single-threaded DRC deck. Their logs
-# are printed in order at the end.
+# The sign-offs run one after the other: side by side, two of them ran this machine's 47 GB out of memory.
 SIGNOFF_ARGS ?=
-SIGNOFF_LOGS := build/signoff-logs
 .PHONY: signoff-release
 signoff-release: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
@@ -130,12 +127,7 @@ signoff-release: $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory checks-fail || status=1; exit $$status
 
 signoff: $(SIGNOFF_INPUTS)
-	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; status=0; \
-	for target in signoff-release $(SIGNOFF_CHANGES); do \
-	  { $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$target.status; } & \
-	  echo "signoff: $$target started, log $(SIGNOFF_LOGS)/$$target.log"; done; wait; \
-	for target in signoff-release $(SIGNOFF_CHANGES); do echo "signoff: $$target"; cat $(SIGNOFF_LOGS)/$$target.log; \
-	  if [ "$$(cat $(SIGNOFF_LOGS)/$$target.status 2> /dev/null)" != 0 ]; then echo "signoff: $$target failed"; status=1; fi; done; \
-	exit $$status
+	@status=0; for target in signoff-release $(SIGNOFF_CHANGES); do echo "signoff: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; done; exit $$status
 
 FORCE:

@@ -1447,7 +1447,7 @@ reason for none. The runs named are those of the change's testbench, and
        requirement for release 2.1.
      - medium
      - The change has its own sign-off configuration with the release's
-       limits, which ``make signoff`` runs beside the release's, and the
+       limits, which ``make signoff`` runs after the release's, and the
        specification says so (section "Layout of the change").
      - The change's sign-off run, so-10 (``runs/so-10.rst``).
 

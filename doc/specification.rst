@@ -940,7 +940,7 @@ counters that the decode selects. The six cells have no scan coverage.
 
 The changed layout has its own sign-off configuration with the release's
 limits (timing in every mode at both corners, DRC, LVS and equivalence with
-the release 2.1 RTL), which ``make signoff`` runs beside the release's.
+the release 2.1 RTL), which ``make signoff`` runs after the release's.
 
 Floorplan, budgets and power
 ----------------------------

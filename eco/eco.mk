@@ -85,12 +85,14 @@ endif
 
 # The project's own checks on the change's views
 # Scan chains are those of the release database, which the change keeps, and the reset check reads the patched RTL.
+# The change has no global route: its stage routes the touched nets in detail alone, so the global route gate
+# stays with the release's stages, whose logs the release's own checks read.
 ECO2_SIGNOFF_OUT := build/signoff/$(TOP)_eco2
 ECO2_CHECKS := $(ECO2_DIR)/checks
 ECO2_CHECK_VARS = LAYOUT_BUILD=$(ECO2_LAYOUT) CHECKS_BUILD=$(ECO2_CHECKS) \
   CHECK_CHAINS=$(LAYOUT_BUILD)/reports/scan_chains.txt CHECK_CURRENTS=$(ECO2_SIGNOFF_OUT)/ir \
   CHECK_RTL="$(ECO2_RTL)" CHECK_SPARES_ARGS="--used $(ECO2_LAYOUT)/reports/eco2_spares.txt" \
-  CHECKS="$(CHECKS) eco2-check-trunk-spacing" ECO2_START_DEF=$(FINAL_DEF)
+  CHECKS="$(filter-out check-route-overflow,$(CHECKS)) eco2-check-trunk-spacing" ECO2_START_DEF=$(FINAL_DEF)
 ECO2_START_DEF ?= $(FINAL_DEF)
 
 .PHONY: eco2-checks eco2-checks-log eco2-checks-fail signoff-eco2

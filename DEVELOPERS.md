@@ -57,10 +57,11 @@ release 2.0:
 | `make eco2-handoff RUN=NAME` | the change's hand-off views in `build/handoff-eco2/` |
 | `make eco2-fault-fail` | the change's testbench runs on copies of the patched RTL with one fault put in, each of which must fail |
 
-`make signoff` builds release 2.0 and then signs off the release and the
-change side by side, because each sign-off spends most of its time in one
-single-threaded DRC deck. Each writes its own log in `build/signoff-logs/`,
-and the logs are printed in order at the end.
+`make signoff` builds release 2.0, signs it off, and then makes and signs off
+the change, one after the other. Side by side, two sign-offs ran this
+machine's 47 GB out of memory (run so-10). Each sign-off spends most of its
+time in one single-threaded DRC deck, so the whole run takes about seven
+hours; the change's runs on faulty copies run beside its own sign-off.
 
 Change 1 was made the same way in release 1.1. Its patch, stage and checks
 stand at release 1.1's commit (5ea7a9f) and no longer in the main build,
