@@ -293,6 +293,15 @@ hold repair.
      - 0 router violations; LVS 25 of 25
      - six spares of three groups, 20 nets, 2,784 um of wire, 0 cells added or moved
      - `eco2-01 <eco2-01.rst>`_
+   * - so-10
+     - make signoff SIGNOFF_ARGS=--record at b1207e0: release 2.0 rebuilt (so-08's digests), change 2 made; the change's sign-off killed for want of memory after 21 checks passed, restarted; not finished at recording
+     - change: slack 63 of 63
+     - 0
+     - change: slack 63 of 63
+     - release 2.0's
+     - not finished
+     - change: cells added 0, moved 0
+     - `so-10 <so-10.rst>`_
 
 The die goal of release 2.0, which runs gr-03, gr-04 and so-09 tried and
 missed, has one record of its own across those runs:

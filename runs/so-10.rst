@@ -1,0 +1,67 @@
+so-10: release 2.0 rebuilt and change 2 made, from a clean clone
+=================================================================
+
+so-10 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+b1207e0 with an empty ``build/`` linked outside the checkout, started at
+06:27 UTC. A CI run of the same commit ran beside it in its first 16
+minutes, and a development bench of change 2 in its first hour. At b1207e0
+``make signoff`` rebuilt release 2.0 and then started the release's sign-off
+and change 2 (its stage, views and sign-off) side by side.
+
+Release 2.0 rebuilt
+-------------------
+
+Synthesis, the layout, the back end and fill took 45 minutes. The final DEF
+(sha256 143fdd28da2a703b...), netlist (780dd5d328af157d...) and GDS digest
+without dates (4f9eee46082f1ee4...) equal so-08's and rb-2.0's.
+
+The change's first sign-off, killed
+-----------------------------------
+
+The change's stage chose the same six spares and 20 nets as eco2-01. Its
+sign-off printed, before the machine ran out of memory 35 minutes in::
+
+    PASS  lock         2 of 2      PASS  parasitics   3 of 3
+    PASS  design       14 of 14    PASS  grid         11 of 11
+    PASS  size         2 of 2      PASS  electrical   28 of 28
+    PASS  structure    7 of 7      PASS  corners      15 of 15
+    PASS  placement    3 of 3      PASS  slack        63 of 63
+    PASS  bench        16 of 16    PASS  coverage     3 of 3
+    PASS  equiv        6 of 6      PASS  power        4 of 4
+    PASS  antenna      1 of 1      PASS  exceptions   3 of 3
+    PASS  crossings    14 of 14    PASS  clocks       45 of 45
+    PASS  frozen       7 of 7      PASS  sdc          30 of 30
+                                   PASS  constrained  26 of 26
+
+The kernel then killed its main process (12.5 GB resident), with both
+sign-offs' DRC and LVS tools and the release's timing running: 47 GB do not
+hold two sign-offs of this chip at once. Nothing of the release's sign-off
+was lost. The change's own checks then ran on its views:
+
+- scan shift 4,004/4,004/4,004/4,003, BIST 41,131 cycles with
+  ``bist_fail`` 0, reset X from cycle 256, insertion delay 2.529 ns, port
+  skew 0 ps at the RMII ports, decap 63.1%, spares 100 groups with the
+  farthest instance 180 um from a group with a free cell, signal layers
+  clean, and 0.0 um of changed wire inside the spacing of the 36 clock trunks
+- the EM check read the IR check's currents of the killed run, so its
+  24.6% does not stand as the change's figure
+- the global route check, which reads the stage logs of a layout, found none
+  in the change's folder, since the change has no global route; the change's
+  checks now leave that gate to the release's stages
+- on their bad inputs: the spares check (one wired spare left off its list)
+  and the trunk check (a wire one track beside a trunk) failed, and each of
+  the four new bench runs failed on a faulty copy of the patched RTL::
+
+      read_clear_mode  bit_not_reset  CONTROL after the chip reset: register 0x0001 reads 0x00000008, expected 0x00000000
+      read_clear_sum   clear_always   RX_FRAMES[1], 3 reads sum to 14, the bench counted 16 events
+      read_clear_race  bit_not_reset  CONTROL after rst_n -1 cycles into a counter read: register 0x0001 reads 0x00000008
+      counter_top      clear_always   SCHED_MISS[0] at the top, read 2 at READ_CLEAR 0: register 0x0030 reads 0x00000000, expected 0x0000ffff
+
+``make signoff`` now runs the sign-offs one after the other, about seven
+hours for both. The change's sign-off started again in the same build beside
+the release's at 08:06, from a dry run of make (``make -n signoff-eco2``),
+which runs recipe lines that call make: so it runs without ``--record``, and
+its record check cannot pass, and its own checks do not follow it. Its
+processes were then marked as the first to go if memory ran short again.
+Neither sign-off had finished when this record was written, and release 2.1
+is not cut.
