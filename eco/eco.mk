@@ -138,7 +138,8 @@ eco2-checks-fail:
 
 # Show that each run of the change fails on a copy of the patched RTL with one fault put in
 # Each case names its sed script in tests/cases/read_clear, the file it changes, the run and its failure,
-# with a dot for each space or comma.
+# with a dot for each space or comma. Two of the ten scripts there give one case to each run; the other
+# eight were run only while the bench was written, and are not yet cases here.
 ECO2_FAULT_CASES := bit_not_reset:rtl/host_regs.v:read_clear_mode:CONTROL.after.the.chip.reset \
   clear_always:rtl/host_regs.v:read_clear_sum:reads.sum.to.[0-9]*..the.bench.counted \
   bit_not_reset:rtl/host_regs.v:read_clear_race:read_clear_race..CONTROL.after.rst_n \
