@@ -58,10 +58,13 @@ was lost. The change's own checks then ran on its views:
       counter_top      clear_always   SCHED_MISS[0] at the top, read 2 at READ_CLEAR 0: register 0x0030 reads 0x00000000, expected 0x0000ffff
 
 ``make signoff`` now runs the sign-offs one after the other, about seven
-hours for both. The change's sign-off started again in the same build beside
-the release's at 08:06, from a dry run of make (``make -n signoff-eco2``),
-which runs recipe lines that call make: so it runs without ``--record``, and
-its record check cannot pass, and its own checks do not follow it. Its
-processes were then marked as the first to go if memory ran short again.
-Neither sign-off had finished when this record was written, and release 2.1
-is not cut.
+hours for both. The change's sign-off then started twice more in the same
+build, beside the release's. At 08:06 a dry run of make (``make -n
+signoff-eco2``), which runs the recipe lines that call make, started it
+without ``--record``; its processes were marked as the first to go if memory
+ran short, and at 08:42 the kernel killed it again, with the release's DRC
+running, and not the release's sign-off. At 08:42 ``make signoff-eco2
+SIGNOFF_ARGS=--record`` at 756b6a8 (the sign-offs one after the other, and
+the change's own checks without the global route gate) started it once more,
+marked the same way. Neither sign-off had finished when this record was
+written, and release 2.1 is not cut.
