@@ -102,6 +102,7 @@ eco2-checks:
 	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) checks
 
 eco2-checks-log:
+	rm -rf $(ECO2_CHECKS)/logs
 	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) CHECK_LOGS=$(ECO2_CHECKS)/logs checks-log
 
 # Whole sign-off of the change, then its own checks with their logs
