@@ -66,5 +66,11 @@ ran short, and at 08:42 the kernel killed it again, with the release's DRC
 running, and not the release's sign-off. At 08:42 ``make signoff-eco2
 SIGNOFF_ARGS=--record`` at 756b6a8 (the sign-offs one after the other, and
 the change's own checks without the global route gate) started it once more,
-marked the same way. Neither sign-off had finished when this record was
-written, and release 2.1 is not cut.
+marked the same way. The kernel killed that one too, at 08:55, after lock,
+design, size, structure, crossings and equiv had passed, and the project's
+checks on the change's views then repeated the figures above (the EM check
+again had no currents to read). The change's sign-off needs the machine
+without the release's sign-off beside it: ``make signoff-eco2
+SIGNOFF_ARGS=--record`` in the same build once the release's has finished,
+or a whole ``make signoff``. Neither ran to its end in this session, and
+release 2.1 is not cut.
