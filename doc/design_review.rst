@@ -1449,7 +1449,8 @@ reason for none. The runs named are those of the change's testbench, and
      - The change has its own sign-off configuration with the release's
        limits, which ``make signoff`` runs after the release's, and the
        specification says so (section "Layout of the change").
-     - The change's sign-off run, so-10 (``runs/so-10.rst``).
+     - The change's sign-off, which has not yet run to its end (so-10,
+       ``runs/so-10.rst``).
 
 The following cases were also worked through against the change's RTL and
 its stage, and found sound. A counter write at ``READ_CLEAR`` 1 reaches no

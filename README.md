@@ -97,8 +97,9 @@ machine ran out of memory; the change's own checks on its views passed
 (scan shift through four chains 4,004/4,004/4,004/4,003, BIST 41,131 cycles,
 changed wires clear of the clock trunks' spacing), and each new bench run
 failed on a faulty copy of the patched RTL. `make signoff` now runs the
-sign-offs one after the other. The change's whole sign-off was started again
-and had not finished when this was written, so release 2.1 is not cut.
+sign-offs one after the other. Started twice more beside the release's
+sign-off, the change's sign-off was killed for want of memory each time, so
+its whole sign-off has not run, and release 2.1 is not cut.
 
 ## Open
 
