@@ -294,12 +294,12 @@ hold repair.
      - six spares of three groups, 20 nets, 2,784 um of wire, 0 cells added or moved
      - `eco2-01 <eco2-01.rst>`_
    * - so-10
-     - make signoff SIGNOFF_ARGS=--record at b1207e0: release 2.0 rebuilt (so-08's digests), change 2 made; the change's sign-off killed for want of memory after 21 checks passed, restarted; not finished at recording
+     - make signoff SIGNOFF_ARGS=--record at b1207e0: release 2.0 rebuilt (so-08's digests) and signed off again, SIGNOFF OPEN 27 passed, open routing and goals, record equal to so-08's; change 2 made, its sign-off killed three times for want of memory beside the release's (21 checks passed in the first)
      - change: slack 63 of 63
      - 0
      - change: slack 63 of 63
      - release 2.0's
-     - not finished
+     - release 2.0: DRC 3 of 3, LVS 25 of 25; change: not run to its end
      - change: cells added 0, moved 0
      - `so-10 <so-10.rst>`_
 

@@ -15,6 +15,23 @@ Synthesis, the layout, the back end and fill took 45 minutes. The final DEF
 (sha256 143fdd28da2a703b...), netlist (780dd5d328af157d...) and GDS digest
 without dates (4f9eee46082f1ee4...) equal so-08's and rb-2.0's.
 
+Release 2.0 signed off again
+----------------------------
+
+The release's sign-off ran from 07:12 to 10:32 UTC and printed the verdict of
+so-08::
+
+    SIGNOFF OPEN lippe_irt (not signed off): 27 passed; open: routing, goals;
+      not applicable: frozen, rebuilt, levels, faults, record
+
+DRC 3 of 3 (12,122 s, slowed by the change's sign-offs beside it), LVS 25 of
+25, slack 63 of 63, gatesim 20 of 20, rtl, mutants 2 of 2 and the rest
+passed; routing is open on its tool row and goals on the die goal, both rows
+of ``tb/pending``. Record wrote its 16 figures, and ``runs/signoff.csv``
+came out byte for byte as so-08 wrote it (setup +0.5924 ns, hold
++0.056281 ns, power 94.614 mW, wire 6.9598 m). The release's own checks and
+their bad inputs were still running when this record was written.
+
 The change's first sign-off, killed
 -----------------------------------
 
@@ -72,5 +89,5 @@ checks on the change's views then repeated the figures above (the EM check
 again had no currents to read). The change's sign-off needs the machine
 without the release's sign-off beside it: ``make signoff-eco2
 SIGNOFF_ARGS=--record`` in the same build once the release's has finished,
-or a whole ``make signoff``. Neither ran to its end in this session, and
-release 2.1 is not cut.
+or a whole ``make signoff``. It did not run to its end in this session,
+and release 2.1 is not cut.
