@@ -104,6 +104,15 @@ hold repair.
      - 
      - 8.000 cycles per byte, cut-through 14.5 cycles
      - `bench-01 <bench-01.rst>`_
+   * - bench-03
+     - testbench, workload run, both directions counted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8.000 cycles per byte, every direction
+     - `bench-03 <bench-03.rst>`_
    * - rt-01
      - routed, filled, seal ring, GDS
      - +0.526 (typical), +0.588 (slow), all modes

@@ -762,8 +762,6 @@ package irt_model_pkg;
                     record.start_time > green_start_before(record.start_time) + 2000.0;
           if (record.first_of_cut || previous.first_of_cut || record.reset_seen || previous.reset_seen)
             ready = 0;
-          if (ready && (record.start_time - previous.start_time) / period > ((previous.end_time - previous.start_time) / 80.0 + GAP_BYTES) * 8.0 + 0.5)
-
           // Count from delimiter to delimiter, so that a preamble stretched for cut-through costs nothing
           if (ready) begin
             cycles += (record.delimiter_time - previous.delimiter_time) / period;
