@@ -187,7 +187,9 @@ module host_regs #(
     end
   end
 
-  // Count events, cleared by any write to the counter
+  // Count events, cleared by a write to the counter, or by its read once READ_CLEAR is set
+  reg                    read_clear;
+  wire                   counter_clear = read_clear ? reg_read : reg_write;
   wire [COUNTERS*16-1:0] counter_values;
 
   genvar i;
@@ -197,7 +199,7 @@ module host_regs #(
         .clk   (clk),
         .rst_n (rst_n),
         .count (count_event[i]),
-        .clear (reg_write && (reg_index == 6'h20 + i)),
+        .clear (counter_clear && (reg_index == 6'h20 + i)),
         .value (counter_values[16*i+15:16*i])
       );
     end
@@ -222,6 +224,7 @@ module host_regs #(
       sched_en        <= 1'b0;
       port_en         <= 4'd0;
       preempt_en      <= 4'd0;
+      read_clear      <= 1'b0;
       irq_enable      <= 5'd0;
       rate_corr       <= 24'd0;
       cycle_len       <= 24'd0;
@@ -247,6 +250,7 @@ module host_regs #(
             switch_en  <= command_wdata[0];
             timer_en   <= command_wdata[1];
             sched_en   <= command_wdata[2];
+            read_clear <= command_wdata[3];
             port_en    <= command_wdata[7:4];
             preempt_en <= command_wdata[11:8];
           end
@@ -339,7 +343,7 @@ module host_regs #(
   always @(*) begin
     case (reg_index)
       ADDR_ID:            read_word = CHIP_ID;
-      ADDR_CONTROL:       read_word = {20'd0, preempt_en, port_en, 1'b0, sched_en, timer_en, switch_en};
+      ADDR_CONTROL:       read_word = {20'd0, preempt_en, port_en, read_clear, sched_en, timer_en, switch_en};
       ADDR_STATUS:        read_word = {8'd0, free_cells[8:1], 8'd0, cut_pending, 3'd0, red_phase};
       ADDR_IRQ_STATUS:    read_word = {27'd0, irq_status};
       ADDR_IRQ_ENABLE:    read_word = {27'd0, irq_enable};
