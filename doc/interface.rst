@@ -41,7 +41,9 @@ sg13g2_IOPadOut30mA, and inputs sg13g2_IOPadIn.
    * - ``irq``
      - out
      - north
-     - high while any enabled flag in ``IRQ_STATUS`` is set
+     - high while any enabled flag in ``IRQ_STATUS`` is set. It is
+       registered, so it follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one core
+       cycle later.
    * - ``sync_cycle``
      - out
      - north
@@ -130,7 +132,9 @@ cycles, one each.
        reserve bit 3, so they read 0 there and ignore writes. A part that
        reads back 1 after a write of 1 has the feature, and you then write
        the bit to the setting that you want. Release 2.0 software that writes
-       1 to bit 3 turns clear-on-read on.
+       1 to bit 3 turns clear-on-read on. A frame that is being received or
+       sent when ``switch_en`` or its ``port_en`` changes is finished as
+       before the change.
    * - 0x0002
      - ``STATUS``
      - R
@@ -157,14 +161,34 @@ cycles, one each.
      - ``TIME_LO``, ``TIME_HI``
      - RW
      - 0
-     - reading ``TIME_LO`` copies the time into a holding register, which
-       ``TIME_HI`` then reads; writing ``TIME_LO`` and then ``TIME_HI`` loads
-       the timer when ``TIME_HI`` is written
+     - A read of ``TIME_LO`` returns the time at the start of its fetch cycle
+       and copies the upper half of that time into a holding register, which
+       ``TIME_HI`` then reads. Writing ``TIME_LO`` and then ``TIME_HI`` loads
+       the timer. Let W be a write's fetch edge (the fifth edge after its
+       56th SCK rise) and F a read's. After a ``TIME_HI`` write that loads V,
+       the time reads V from the edge after W, holds it for four cycles and
+       counts on from the fifth, so four increments are lost, and a
+       ``TIME_LO`` read returns V + 10 x (F - W) - 50 ns. After a
+       ``CONTROL`` write that sets ``timer_en`` with the time stopped at T,
+       the first increment shows at the fourth edge after W, and a read
+       returns T + 10 x (F - W) - 40 ns. Both hold with ``RATE_CORR`` at 0.
    * - 0x000A
      - ``RATE_CORR``
      - RW
      - 0
-     - signed 24-bit rate correction, 2^-24 ns per core cycle
+     - signed 24-bit rate correction, 2^-24 ns per core cycle. Every green
+       frame and its gap end by the port's own red start from 0x800000 to
+       0x0064DD (-5% to +153 ppm). A larger value can run a green frame into
+       the red phase, by up to 5.9 us at 0x7FFFFF (+5%). The gate compares a
+       frame's time in wire nanoseconds, (length + 20) x 80 ns, with a time
+       left in corrected nanoseconds and does not scale it. Of its 135 ns lead
+       (``START_LEAD``, 30 ns of pipeline and 80 ns of gap wait) at least
+       20 ns is spare, because a start held in the previous gap sends its
+       first dibit at the gap's end and not 25 ns later. With the timer fast
+       by r, a frame of time D therefore ends up to
+       ((D + 90 ns) x r - 20 ns) / (1 + r) after the port's own red start. The longest frame (1,522 bytes,
+       123.36 us) reaches 19 ns at +153 ppm, and the timer's fraction takes
+       the last nanosecond.
    * - 0x000B
      - ``CYCLE_LEN``
      - RW
@@ -221,12 +245,15 @@ cycles, one each.
      - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
      - 0
      - frames received with a CRC error, ``rx_er``, bad length or a bad
-       fragment
+       fragment, and held first fragments that time out (Lippe-IRT
+       specification, section "Fragments"). ``rx_er`` before the start
+       delimiter is ignored.
    * - 0x002C + N
      - ``DROPS[N]``
      - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
      - 0
-     - frames dropped for want of cells or descriptors, long held frames
+     - frames dropped for want of cells or descriptors, and head frames that
+       the gate discards
    * - 0x0030 + N
      - ``SCHED_MISS[N]``
      - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
@@ -300,8 +327,10 @@ of a port that forwards its frames cut-through.
      - 0.104 s
    * - ``DROPS[N]``
      - 68.9 ms, which includes a backlog of up to 256 queued frames that the
-       gate can discard within microseconds, for example after a change of
-       ``CYCLE_LEN``, ``RED_LEN``, ``LINE_DELAY`` or ``preempt``
+       gate can discard, for example after a change of ``CYCLE_LEN``,
+       ``RED_LEN``, ``LINE_DELAY`` or ``preempt``. It discards one head frame
+       per 16 core cycles, in green phases only (256 frames take 41 us of
+       green phase).
    * - ``SCHED_MISS[N]``
      - 254 x the shortest ``CYCLE_LEN`` in force since the last fetch, and at
        least 5.24 ms. Read the four counters just before you write
@@ -348,7 +377,8 @@ Where requests meet
      - the bit stays set
    * - ``TIME_HI``
      - host load and the timer's own increment
-     - the loaded value wins; the increment of that cycle is lost
+     - the loaded value wins, and four increments are lost (register map,
+       ``TIME_LO`` and ``TIME_HI``)
 
 Timing constants
 ----------------

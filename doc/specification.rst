@@ -121,7 +121,7 @@ Clocks, resets and modes
      - all core logic
    * - ``p0_ref_clk`` .. ``p3_ref_clk``
      - divide-by-2 of ``core_clk`` in that port's ``rmii_clock``, defined on
-       the ``pad`` pin of its pad cell ``u_pad_pN_ref_clk``
+       its output port ``pN_ref_clk``
      - 20 ns
      - forwarded RMII reference; the PHY launches receive data and samples
        transmit data on its rising edge; ``p0_ref_clk`` also times the
@@ -401,18 +401,25 @@ description).
 
 - A local entry (``source`` 4) sends ``length - 4`` bytes from the host cells
   and appends the frame check sequence.
-- A cut-through entry (``source`` 0 to 3) opens a window on that receive port
-  from ``send_time - CT_WINDOW`` to ``send_time + CT_WINDOW`` (after
-  compensation). The first frame whose preamble the receive lane detects inside
-  the window is forwarded. The transmit lane starts its own preamble when the
+- A cut-through entry (``source`` 0 to 3) opens a window on that receive
+  port. A frame is taken when its first preamble dibit is on the receive pins
+  from ``send_time - LINE_DELAY - CT_WINDOW - D`` to
+  ``send_time - LINE_DELAY + CT_WINDOW - D``, with D in ns. D holds the 80 ns
+  lead that the schedule engine adds to both edges and the receive lane's
+  delay in detecting the preamble. The first frame whose preamble the receive
+  lane detects inside the window is forwarded. The transmit lane starts its own
+  preamble when the
   incoming preamble is detected and extends it until the incoming start
   delimiter comes through, so the delimiter and every byte behind it leave a
   fixed number of cycles after they arrived, whether the frame came early or
   late in the window. The received frame check sequence is forwarded, not
-  generated again, so a frame corrupted on the cable stays corrupted. If the
-  received FrameID differs from the entry's, or the frame is longer or
+  generated again, so a frame corrupted on the cable stays corrupted. The
+  FrameID is the two bytes after EtherType 0x8892, behind a VLAN tag if there
+  is one. A frame with another EtherType has no FrameID and counts as a
+  mismatch. If the received FrameID differs from the entry's, or the frame is
+  longer or
   shorter than ``length``, or the receive lane reports a CRC error or
-  ``rx_er``, the transmit lane inverts every byte that it has not yet sent
+  ``rx_er``, the transmit lane inverts every dibit that it has not yet sent
   from that moment, so the frame ends with a wrong frame check sequence. If no
   preamble is seen before the window closes, the entry is skipped and
   ``SCHED_MISS`` of the port counts it. A cut-through frame is not stored for
@@ -433,15 +440,19 @@ head frame fits. The port's own red start is the next red boundary less
 ``LINE_DELAY[port]`` and less ``START_LEAD``, so rate correction and
 compensation are both included. The time left is reloaded every cycle from the
 cycle timer. A head frame needs ``(length + 20) * 80`` ns (preamble, delimiter
-and inter-frame gap included).
+and inter-frame gap included). With ``sched_en`` at 0, or with no cycle
+running, the gate keeps no red phase, and a port sends queued frames at any
+time, also across cycle starts.
 
 Rules of the gate, in order:
 
 1. While a port holds a cut frame (its front part was sent), the gate grants
    only the remainder of that frame, timed by the remaining length plus 20
    bytes (6 preamble bytes, the continuation delimiter, the fragment count and
-   the gap).
-2. A frame that fits is granted whole.
+   the gap). Clearing the port's ``preempt`` bit leaves a held remainder,
+   which is sent as usual.
+2. A frame that fits is sent whole as an express frame (0xD5), also on a
+   preemption-capable port.
 3. On a port whose partner is marked preemption capable (``CONTROL``
    ``preempt`` bit), a frame that does not fit may be started as a preemptable
    frame if it can be cut: the first fragment, cut after a multiple of 64 frame
@@ -480,16 +491,23 @@ so far, with its last two bytes inverted (the frame check sequence XOR
 A receive lane reassembles one preemptable frame at a time, checks every mCRC,
 queues the frame only after its last fragment, and drops an orphan
 continuation, one with the wrong fragment count and a new start that
-interrupts an unfinished frame (the old one is dropped).
+interrupts an unfinished frame (the old one is dropped). A first fragment with
+a bad mCRC counts once in ``RX_ERRORS``, and its continuation counts again as
+an orphan. A held first fragment whose continuation has not started within
+2^21 core cycles (20.97 ms) is dropped and counted in ``RX_ERRORS``.
 
 Forwarding
 ~~~~~~~~~~
 
 The address table learns the source address and receive port of every good
-frame. A destination address with the group bit set, or one that is not in
-the table, floods to every enabled port but the receive port. A known address
-goes to its port, and a frame whose known port is the receive port is
-dropped. Entries age out after ``AGE_TIME`` milliseconds without a frame from
+frame. The destination is looked up as soon as the header is received, and
+the source is learned at the end of a good frame, so a frame to an address
+learned during its own reception floods. A destination address with the group
+bit set, or one that is not in the table, floods to every enabled port but
+the receive port. A known address goes to its port, and a frame whose known
+port is the receive port is dropped. A frame whose only destination is a
+disabled port is dropped at once and not counted. Entries age out after
+``AGE_TIME`` milliseconds without a frame from
 that address. The table holds 32 addresses. When it is full, the oldest entry
 is replaced.
 
@@ -635,7 +653,12 @@ the SPI logic at the sixth edge and leaves on ``spi_miso`` from the rise that
 samples the last dummy bit (the 32nd), 8 SCK periods or 40 core cycles later
 at 20 MHz. A write is taken in the same way from the rise that samples its last
 data bit (the 56th), so a write of ``CONTROL`` takes effect at the fifth edge
-after that rise. On silicon an SCK rise close to a core edge can be seen one
+after that rise. The time that reads, ``TS_LATCH``, ``RX_STAMP`` and the cycle
+logic see runs three registers behind the timer's adder, so it starts to
+count three cycles after the register when a write loads or starts the timer.
+The interface description (``TIME_LO`` and ``TIME_HI``) gives the time that a
+read returns after such a write. On silicon an SCK rise close to a core edge
+can be seen one
 edge later.
 
 Read interval
@@ -706,8 +729,9 @@ preamble and the gap. ``SCHED_MISS`` does not depend on the partner.
   before the fetch and is queued or refused after it, and up to two drops
   that wait in the counter's own backlog, 261 counts in all. A queue fills
   behind any held frame, and a change of ``CYCLE_LEN``, ``RED_LEN``,
-  ``LINE_DELAY`` or ``preempt`` can make every frame in it unsendable, so that
-  the gate discards them a few cycles apart, within microseconds.
+  ``LINE_DELAY`` or ``preempt`` can make every frame in it unsendable. The
+  gate then discards them at one head frame per 16 core cycles, in green
+  phases only (256 frames take 41 us of green phase).
   (65,534 - 261) x 1.057 us less 100 ppm is 68.96 ms, so the interval is
   68.9 ms.
 - ``SCHED_MISS``. A miss is a cut-through entry whose window closes without a
@@ -1104,9 +1128,10 @@ Reset of the capture registers
 
 The functional reset's release reaches each port's four capture registers as
 an asynchronous release, timed as recovery and removal against the capture
-clock. That clock leaves the core through the reference pad and comes back,
-so it arrives there about 6.4 ns after ``core_clk`` at the slow corner, and
-removal asks the reset's release to arrive later still. These registers hang
+clock. That clock is taken on the core side of the reference pad, behind the
+second delay, so it arrives there about 3.5 ns after ``core_clk`` at the slow
+corner, and removal asks the reset's release to arrive later still. These
+registers hang
 on the shared reset tree of 15,268 loads, and their path runs through up to
 33 cells and 7 ns. Three causes string it out:
 
@@ -1234,7 +1259,8 @@ before that edge at the slow corner (1.27 ns before to 0.34 ns after at the
 fast corner), because the reference passes its delay cells and a pad of its
 own. A device could then take a change in either of two reference periods.
 The outputs are therefore launched like transmit data, by falling-edge
-registers in the same phase, and timed against ``p0_ref_clk`` at its pad pin.
+registers in the same phase, and timed against ``p0_ref_clk`` at its output
+port.
 
 .. table:: Cycle-sync outputs, latest change after the reference edge at the pins (ns)
 

@@ -30,7 +30,7 @@ set hold_margin 0.1
 # Hold at the fast corner lost 55 ps from the global routes to the extracted wires (SRAM data pins),
 # so repair on global routes aims 50 ps further.
 set route_hold_margin 0.15
-# Paths into the read-back capture registers are repaired in a stage of their own at the slow corner,
+# Paths into the capture registers are repaired in a stage of their own at the slow corner,
 # to 0.35 ns. The functional reset's release at those registers must come after the capture clock,
 # which arrives about 3.5 ns after core_clk there. A fixed chain of eight delay cells (5.8 ns) once
 # gave that on top of the reset tree, and left the recovery check 0.31 ns. The chain now takes one
@@ -119,7 +119,7 @@ proc read_constraints_built {propagated} {
 }
 
 # Give each forwarded reference the latency from clk to its own port, once parasitics are in
-# On the bidirectional port the timer finds the reference's late source latency but no early one
+# On the reference's output port the timer finds its late source latency but no early one
 # (STA-1062), and then times the transmit pins against no latency at all. The divider's path to the
 # port is timed as data, so its arrivals are set as the reference's source latency, edge by edge;
 # the falling edge leaves its divider at the core edge 10 ns later. Sign-off's timer traces the same

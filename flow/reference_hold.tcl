@@ -3,10 +3,10 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 # Open the global routes at the slow corner alone, where the references' latency can be set
-# Paths that the read-back references capture (a scan hop into the capture registers, the functional
-# reset's release) miss hold and removal, by 5 ns at the slow corner, where the reference arrives about
-# 9 ns after clk. The two-corner stages cannot see them, and their setup repair undoes a hold repair
-# made before it, so this stage comes after the global-route stage.
+# Paths into the capture registers (a scan hop, the functional reset's release) are timed right only
+# with the references' latency, since the capture clock reaches them about 3.5 ns after clk at the slow
+# corner. The two-corner stages cannot see them, and their setup repair undoes a hold repair made
+# before it, so this stage comes after the global-route stage.
 open_corners 11_global_route {slow} 1
 
 # Route globally again, as the global-route stage does
@@ -26,11 +26,11 @@ report_checks -path_delay min -group_path_count 4 -format end -digits 3 >> $repo
 report_check_types -removal -digits 3 >> $report_file
 
 # Delay the reset's release at each port's capture registers by what the removal check misses
-# The capture clock reaches these registers through the divider, its delay cells and the reference
-# pad, about 3.5 ns after core_clk at the slow corner, so the reset's release must reach them at
-# least that much later. The reset tree to them may already give that: delay cells are added only
-# for the worst removal slack of the port short of the margin at the slow corner, which this stage
-# times. The fast corner is judged by the sign-off's timing of the routed design.
+# The capture clock reaches these registers through the divider, the reference delay and the capture
+# delay, ahead of the reference pad, about 3.5 ns after core_clk at the slow corner, so the reset's
+# release must reach them at least that much later. The reset tree to them may already give that:
+# delay cells are added only for the worst removal slack of the port short of the margin at the slow
+# corner, which this stage times. The fast corner is judged by the sign-off's timing of the routed design.
 foreach port {0 1 2 3} {
   set pins [get_pins -hierarchical u_core.u_rmii_rx$port.capture_*/RESET_B]
   set slack [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]

@@ -35,7 +35,7 @@ report_checks -path_delay min -group_path_count 3 -format end -digits 3 >> $repo
 report_checks -path_delay max -digits 3 -fields {slew cap fanout} >> $report_file
 report_checks -path_delay min -digits 3 -fields {slew cap fanout} >> $report_file
 
-# Report the receive pins against the reference read back through its pad
+# Report the receive pins against the reference at its output port
 if {$mode ne "shift"} {
   set receive [get_ports {p*_rxd* p*_crs_dv p*_rx_er}]
   report_checks -from $receive -path_delay max -group_path_count 4 -format end -digits 3 >> $report_file
