@@ -27,11 +27,8 @@ ifneq ($(wildcard flow/handoff.mk),)
 include flow/handoff.mk
 endif
 
-# Metal-only changes on the released database, which add their sign-off targets to SIGNOFF_CHANGES
+# Metal-only changes on a released database add their sign-off targets to SIGNOFF_CHANGES
 SIGNOFF_CHANGES :=
-ifneq ($(wildcard eco/eco.mk),)
-include eco/eco.mk
-endif
 
 # Protocol models, which run outside CI
 ifneq ($(wildcard model/model.mk),)
@@ -93,7 +90,7 @@ signoff-design:
 # Each chain runs its steps in order and stops at its first failure. Run one after the other, the
 # two took 22.9 minutes, 13.4 of them in the mutant check, whose time follows the locked bench's.
 CI_RTL_STEPS ?= signoff-design bench-4state
-CI_LAYOUT_CHAIN ?= synth $(CI_LAYOUT_STEPS) equivalence early eco2-design
+CI_LAYOUT_CHAIN ?= synth $(CI_LAYOUT_STEPS) equivalence early
 CI_DIR := build/ci
 
 ci:

@@ -1,1 +1,1 @@
-s/\.clear (reg_write \&\& (reg_index == 6'h20 + i)),/.clear (reg_write \&\& (reg_index == 6'h20 + i || (i == 0 \&\& reg_index == 6'h1F) || (i == 1 \&\& reg_index == 6'h34))),/
+s/\.clear (counter_clear \&\& (reg_index == 6'h20 + i)),/.clear (counter_clear \&\& (reg_index == 6'h20 + i || (i == 0 \&\& reg_index == 6'h1F) || (i == 1 \&\& reg_index == 6'h34))),/
