@@ -115,9 +115,21 @@ module egress_mux #(
   reg [10:0] through_count;
   reg        take_pending;
 
+  // Take the carrier rise of each receive port ahead of the source select
+  // A rise taken behind the select would read a source change as a rise when a window opens on a port whose
+  // frame is already running.
+  reg  [3:0] carrier_last;
+  wire [3:0] port_rise = ct_carrier & ~carrier_last;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      carrier_last <= 4'd0;
+    else
+      carrier_last <= ct_carrier;
+  end
+
   // Centre crossing register for the cut-through tap, with the checks against the entry
-  reg        s1_carrier;
-  reg        s1_carrier_last;
+  reg        s1_rise;
   reg        s1_sfd;
   reg        s1_valid;
   reg [7:0]  s1_data;
@@ -129,8 +141,7 @@ module egress_mux #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_carrier        <= 1'b0;
-      s1_carrier_last   <= 1'b0;
+      s1_rise           <= 1'b0;
       s1_sfd            <= 1'b0;
       s1_valid          <= 1'b0;
       s1_data           <= 8'd0;
@@ -141,8 +152,7 @@ module egress_mux #(
       s1_id_wrong       <= 1'b0;
 
     end else begin
-      s1_carrier        <= ct_carrier[sched_source];
-      s1_carrier_last   <= s1_carrier;
+      s1_rise           <= port_rise[sched_source];
       s1_sfd            <= ct_sfd[sched_source];
       s1_valid          <= ct_valid[sched_source];
       s1_data           <= ct_data[8*sched_source +: 8];
@@ -155,7 +165,7 @@ module egress_mux #(
     end
   end
 
-  wire carrier_rise = s1_carrier && !s1_carrier_last;
+  wire carrier_rise = s1_rise;
 
   // Frame being read
   reg        local_frame;
