@@ -114,6 +114,7 @@ module egress_mux #(
   reg        id_seen;
   reg [10:0] through_count;
   reg        take_pending;
+  reg [1:0]  nibble_count;
 
   // Take the carrier rise of each receive port ahead of the source select
   // A rise taken behind the select would read a source change as a rise when a window opens on a port whose
@@ -166,6 +167,16 @@ module egress_mux #(
   end
 
   wire carrier_rise = s1_rise;
+
+  // Count core cycles from the source's carrier rise, four to a nibble
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      nibble_count <= 2'd0;
+    else if (carrier_rise)
+      nibble_count <= 2'd1;
+    else
+      nibble_count <= nibble_count + 2'd1;
+  end
 
   // Frame being read
   reg        local_frame;
@@ -337,6 +348,8 @@ module egress_mux #(
       // Take a frame that starts in the window while the port still ends the last one
       // The transmit lane then starts late and shortens its preamble, which keeps the
       // delimiter and the bytes at the fixed latency. Past the delimiter it is too late.
+      // The late command waits for the nibble position of a prompt one, so that the
+      // outgoing delimiter stays on the nibble grid.
       if (sched_ct_open && carrier_rise && !(state == M_IDLE && !tx_busy) && !take_pending
           && (state != M_THROUGH)) begin
         take_pending  <= 1'b1;
@@ -449,7 +462,8 @@ module egress_mux #(
             fetch_byte    <= 11'd0;
             fetch_cell    <= {sched_bank, sched_cell};
             fetch_cell_ok <= 1'b1;
-          end else if (((sched_ct_open && carrier_rise) || (take_pending && !s1_sfd)) && !tx_busy) begin
+          end else if (((sched_ct_open && carrier_rise) || (take_pending && !s1_sfd && nibble_count == 2'd0))
+                       && !tx_busy) begin
             // Forward the frame now starting on the source lane
             state         <= M_THROUGH;
             port_busy     <= 1'b1;

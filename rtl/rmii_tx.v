@@ -27,7 +27,8 @@ module rmii_tx (
 
   // The first preamble dibit leaves on the falling edge START_LEAD ns after
   // the core edge that raises start, when start is high in a cycle with
-  // phase at 0, and 10 ns sooner when phase is 1.
+  // phase at 0, and 10 ns sooner when phase is 1. A through frame's first
+  // dibit waits for an odd-numbered step after its command instead.
   localparam START_LEAD = 25;
 
   // A pushed byte that is first seen in a cycle with phase at 0 leaves its
@@ -82,6 +83,7 @@ module rmii_tx (
   reg         enable_next;
 
   reg  start_held;
+  reg  step_odd;
 
   wire gap_open = state == GAP && count >= GAP_DIBITS - GAP_EARLY && !start_held;
   wire start_now = state == IDLE && start;
@@ -177,6 +179,7 @@ module rmii_tx (
       done <= 1'b0;
       cnt_tx_frame <= 1'b0;
       start_held <= 1'b0;
+      step_odd <= 1'b0;
     end else begin
       done <= 1'b0;
       cnt_tx_frame <= 1'b0;
@@ -202,6 +205,16 @@ module rmii_tx (
         end
       end
 
+      // Count the steps after a command, first step odd
+      // The egress select issues a through command in a fixed nibble position of the incoming frame. Sending the
+      // first preamble dibit on an odd step only, also after a held command, keeps an even number of dibits
+      // between tx_en's rise and the end of the delimiter.
+      if (start_now || start_early) begin
+        step_odd <= 1'b1;
+      end else if (step) begin
+        step_odd <= !step_odd;
+      end
+
       // Take the command
       if (start_now) begin
         mode_kind <= kind;
@@ -219,7 +232,7 @@ module rmii_tx (
         end else begin
           crc <= 32'hFFFFFFFF;
         end
-        if (step) begin
+        if (step && !through) begin
           dibit_next <= 2'b01;
           enable_next <= 1'b1;
           count <= 6'd1;
@@ -237,7 +250,11 @@ module rmii_tx (
             dibit_next <= 2'b01;
             enable_next <= 1'b1;
             dibit_index <= 2'd0;
-            if (mode_through) begin
+            if (mode_through && count == 6'd0 && !step_odd && sfd_countdown == 2'd0) begin
+              // Wait one step for the nibble position
+              dibit_next <= 2'b00;
+              enable_next <= 1'b0;
+            end else if (mode_through) begin
               count <= count + 6'd1;
               if (sfd_countdown == 2'd1) begin
                 dibit_next <= 2'b11;
