@@ -126,6 +126,7 @@ module egress_gate #(
   reg [QUEUES-1:0] duration_valid;
   reg [QUEUES-1:0] cuttable;
   reg [16:0] cut_duration;
+  reg        cut_never;
   reg        cut_held;
   reg        red_held;
 
@@ -154,6 +155,7 @@ module egress_gate #(
       duration_valid <= {QUEUES{1'b0}};
       cuttable       <= {QUEUES{1'b0}};
       cut_duration   <= 17'd0;
+      cut_never      <= 1'b0;
       cut_held       <= 1'b0;
       red_held       <= 1'b0;
     end else begin
@@ -166,6 +168,10 @@ module egress_gate #(
       cut_duration <= cut_full[16:0];
       cut_held     <= cut_pending;
       red_held     <= red_phase && sched_en;
+
+      // Mark a remainder longer than the usable green phase, which can never be sent since it is never cut again
+      // The test is registered beside the remainder's duration to keep it out of the one-cycle decision.
+      cut_never    <= sched_en && ({7'd0, cut_full[16:0]} > usable_green);
     end
   end
 
@@ -200,8 +206,8 @@ module egress_gate #(
     pick_queue = 3'd0;
     pick_kind  = KIND_WHOLE;
     if (cut_held) begin
-      pick       = cut_fits;
-      pick_kind  = KIND_CONTINUE;
+      pick       = cut_fits || cut_never;
+      pick_kind  = cut_fits ? KIND_CONTINUE : KIND_DISCARD;
     end else if (|fits) begin
       pick = 1'b1;
       for (q = 0; q < QUEUES; q = q + 1)
@@ -241,7 +247,7 @@ module egress_gate #(
   a_grant_single: assert property (@(posedge clk) disable iff (!rst_n)
     grant |=> !grant);
   a_grant_head: assert property (@(posedge clk) disable iff (!rst_n)
-    (grant && grant_kind != KIND_CONTINUE) |-> ((($past(duration_valid) >> grant_queue) & 1) != 0));
+    (grant && !$past(cut_held)) |-> ((($past(duration_valid) >> grant_queue) & 1) != 0));
   a_grant_ready: assert property (@(posedge clk) disable iff (!rst_n)
     grant |-> $past(ready && !red_held));
 

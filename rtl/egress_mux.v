@@ -483,12 +483,17 @@ module egress_mux #(
             case (grant_kind)
               KIND_DISCARD: begin
                 state     <= M_DISCARD;
-                deq       <= 1'b1;
-                deq_queue <= grant_queue;
                 drop      <= 1'b1;
-                rel_req      <= 1'b1;
-                first_cell   <= {grant_bank, grant_cell};
-                frame_length <= grant_length;
+                rel_req   <= 1'b1;
+                if (cut_pending) begin
+                  // Release a held remainder that can never fit, by its frame's first cell
+                  cut_pending <= 1'b0;
+                end else begin
+                  deq          <= 1'b1;
+                  deq_queue    <= grant_queue;
+                  first_cell   <= {grant_bank, grant_cell};
+                  frame_length <= grant_length;
+                end
               end
               KIND_CONTINUE: begin
                 state         <= M_SEND;
