@@ -252,8 +252,8 @@ cycles, one each.
      - ``DROPS[N]``
      - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
      - 0
-     - frames dropped for want of cells or descriptors, and head frames that
-       the gate discards
+     - frames dropped for want of cells or descriptors, and head frames and
+       held remainders that the gate discards
    * - 0x0030 + N
      - ``SCHED_MISS[N]``
      - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
@@ -397,4 +397,6 @@ Timing constants
    * - ``START_LEAD``
      - 25 ns, from the core edge that starts a frame to the first preamble
        dibit on the pins; starts are issued only in cycles with
-       ``rmii_phase`` at 0, so the lead never takes its other value (15 ns)
+       ``rmii_phase`` at 0, so the lead never takes its other value (15 ns).
+       It does not apply to cut-through frames, whose preamble follows the
+       incoming one.

@@ -412,7 +412,13 @@ description).
   incoming preamble is detected and extends it until the incoming start
   delimiter comes through, so the delimiter and every byte behind it leave a
   fixed number of cycles after they arrived, whether the frame came early or
-  late in the window. The received frame check sequence is forwarded, not
+  late in the window. The outgoing preamble is two dibits longer than the
+  incoming one (30 dibits for the usual 28), so the delimiter keeps the
+  incoming frame's nibble position counted from ``tx_en``'s rise. A frame
+  that comes while the port still ends the previous frame starts late with a
+  shorter preamble, and its first dibit waits up to one reference period so
+  that the same nibble position holds. A frame whose preamble began before its
+  window opened is stored and forwarded in the green phase. The received frame check sequence is forwarded, not
   generated again, so a frame corrupted on the cable stays corrupted. The
   FrameID is the two bytes after EtherType 0x8892, behind a VLAN tag if there
   is one. A frame with another EtherType has no FrameID and counts as a
@@ -450,7 +456,8 @@ Rules of the gate, in order:
    only the remainder of that frame, timed by the remaining length plus 20
    bytes (6 preamble bytes, the continuation delimiter, the fragment count and
    the gap). Clearing the port's ``preempt`` bit leaves a held remainder,
-   which is sent as usual.
+   which is sent as usual. A remainder that can never be sent is discarded
+   under rule 4, and the queues are then served again.
 2. A frame that fits is sent whole as an express frame (0xD5), also on a
    preemption-capable port.
 3. On a port whose partner is marked preemption capable (``CONTROL``
@@ -463,8 +470,8 @@ Rules of the gate, in order:
    last such boundary before the red start. The remainder is taken as the
    frame's time less the time left now, plus 100 bytes (one 64-byte step, the
    mCRC, the gap and the continuation's 20 bytes).
-4. A head frame that can never be sent is discarded, its cells are released
-   and ``DROPS`` of the egress port counts it. The usable green phase is
+4. A head frame or a held remainder that can never be sent is discarded, its
+   cells are released and ``DROPS`` of the egress port counts it once. The usable green phase is
    ``CYCLE_LEN - RED_LEN - LINE_DELAY - START_LEAD`` less the gate's own
    110 ns: 30 ns for its pipeline and 80 ns because a start that reaches the
    transmit lane in the last four dibits of the previous frame's gap waits
@@ -473,8 +480,14 @@ Rules of the gate, in order:
    is longer than the usable green phase. On a preemption-capable port a frame
    of at least 128 bytes can never be sent when its time plus 100 bytes is
    longer than two usable green phases, and a shorter frame when its time is
-   longer than one. Any other frame that does not fit is held until the next
-   green phase.
+   longer than one. A held remainder is never cut again, so it can never be
+   sent when its time from rule 1 is longer than one usable green phase. The
+   gate then discards it ahead of every queue, the port's ``cut_pending`` bit
+   clears and every cell of the cut frame is released. This happens only
+   after a change of ``CYCLE_LEN``, ``RED_LEN`` or ``LINE_DELAY`` while the
+   remainder is held, and the link partner drops the unfinished frame when
+   the port's next frame starts. Any other frame that does not fit is held
+   until the next green phase.
 
 Fragments
 ~~~~~~~~~
