@@ -32,6 +32,14 @@ module cycle_timer (
   // has seen the new next start
   localparam [3:0] SETTLE_CYCLES = 4'd8;
 
+  // Lead of the catch-up reference over the time at which it is taken. It
+  // covers the 81 cycles until the time is first compared with the new next
+  // start (850 ns at the fastest rate correction), and puts the reference
+  // 1000 ns after the cycle start that came before the catch-up.
+  localparam [17:0] CATCH_LEAD = 18'd920;
+  localparam [6:0]  CATCH_DIVIDE_END = 7'd68;
+  localparam [6:0]  CATCH_LAST = 7'd72;
+
   // Time counter
   reg  [11:0] fraction_low;
   reg  [11:0] fraction_high;
@@ -62,6 +70,15 @@ module cycle_timer (
   reg         cycles_armed;
   reg         cycle_valid;
   reg  [3:0]  settle;
+  reg         after_start;
+
+  // Catch-up after several passed starts
+  reg         catching;
+  reg  [6:0]  catch_count;
+  reg  [63:0] catch_span;
+  reg  [1:0]  catch_carry;
+  reg  [23:0] catch_len;
+  reg  [23:0] remainder;
 
   // Distance to the next start
   reg  [16:0] distance_part0;
@@ -258,7 +275,20 @@ module cycle_timer (
   // Decide the start of the next cycle exactly: the time of the next cycle
   // reaches the start when the distance is at most lead_sum3
   wire due = distance_negative | (distance_small & (distance[6:0] <= lead_sum3));
-  wire fire = cycles_run & (settle == 4'd0) & due;
+  wire checked = cycles_run & (settle == 4'd0) & ~catching;
+  wire passed_again = after_start & distance_negative;
+  wire fire = checked & due & ~passed_again;
+
+  // Catch up without a fire when a start is still passed right after one,
+  // since the time then passed several starts at once. The new next start
+  // is the first of the grid after the time plus CATCH_LEAD, found from the
+  // remainder of the span over the cycle length, one bit a cycle.
+  wire catch_start = checked & passed_again;
+  wire catch_rotate = catching & (catch_count < 7'd4);
+  wire catch_divide = catching & ~catch_rotate & (catch_count < CATCH_DIVIDE_END);
+  wire catch_gap_low = catching & (catch_count == CATCH_DIVIDE_END);
+  wire catch_gap_high = catching & (catch_count == CATCH_DIVIDE_END + 7'd1);
+  wire catch_done = catching & (catch_count == CATCH_DIVIDE_END + 7'd2);
 
   // Measure how far the time is past the start. A start found less than
   // 128 ns late (a base written just ahead of the time) still gets its exact
@@ -267,9 +297,63 @@ module cycle_timer (
   wire [7:0] overshoot = overshoot_known ? ({1'b0, lead_sum3} - distance[7:0]) : 8'd0;
   wire [7:0] overshoot_ahead = overshoot_known ? ({1'b0, lead_sum4} - distance[7:0]) : 8'd0;
 
-  // Advance the next start by one cycle length, one segment per cycle
-  wire [16:0] advance_sum0 = {1'b0, next_start[15:0]} + {1'b0, cycle_len[15:0]};
-  wire [16:0] advance_sum1 = {1'b0, next_start[31:16]} + {9'd0, cycle_len[23:16]} + {16'd0, next_carry};
+  // Subtract the next start from the reference one segment per cycle,
+  // rotating both words, so the next start ends holding the time taken
+  wire [17:0] rotate_lead = (catch_count[1:0] == 2'd0) ? CATCH_LEAD : 18'd0;
+  wire [17:0] rotate_sum = {2'b00, catch_span[15:0]} - {2'b00, next_start[15:0]} + {{16{catch_carry[1]}}, catch_carry} + rotate_lead;
+
+  // Reduce one bit of the span per cycle
+  wire [25:0] divide_trial = {1'b0, remainder, catch_span[63]} - {2'b00, catch_len};
+
+  // Form the step to the next start in two halves: the cycle length less
+  // the remainder, plus the lead
+  wire [13:0] gap_low = {2'b00, catch_len[11:0]} - {2'b00, remainder[11:0]} + CATCH_LEAD[13:0];
+  wire [12:0] gap_high = {1'b0, catch_len[23:12]} - {1'b0, remainder[23:12]} + {{11{catch_carry[1]}}, catch_carry};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      catching <= 1'b0;
+      catch_count <= 7'd0;
+      catch_span <= 64'd0;
+      catch_carry <= 2'b00;
+      catch_len <= 24'd0;
+      remainder <= 24'd0;
+    end else if (cycle_base_load) begin
+      catching <= 1'b0;
+      catch_count <= 7'd0;
+    end else if (catch_start) begin
+      catching <= 1'b1;
+      catch_count <= 7'd0;
+      catch_span <= time_now;
+      catch_carry <= 2'b00;
+      catch_len <= cycle_len;
+      remainder <= 24'd0;
+    end else if (catching) begin
+      catch_count <= catch_count + 7'd1;
+      if (catch_count == CATCH_LAST)
+        catching <= 1'b0;
+      if (catch_rotate) begin
+        catch_span <= {rotate_sum[15:0], catch_span[63:16]};
+        catch_carry <= rotate_sum[17:16];
+      end
+      if (catch_divide) begin
+        catch_span <= {catch_span[62:0], 1'b0};
+        remainder <= divide_trial[25] ? {remainder[22:0], catch_span[63]} : divide_trial[23:0];
+      end
+      if (catch_gap_low) begin
+        catch_span[11:0] <= gap_low[11:0];
+        catch_carry <= gap_low[13:12];
+      end
+      if (catch_gap_high)
+        catch_span[24:12] <= gap_high;
+    end
+  end
+
+  // Advance the next start by one cycle length, or by the catch-up step,
+  // one segment per cycle
+  wire [24:0] advance_len = catching ? catch_span[24:0] : {1'b0, cycle_len};
+  wire [16:0] advance_sum0 = {1'b0, next_start[15:0]} + {1'b0, advance_len[15:0]};
+  wire [16:0] advance_sum1 = {1'b0, next_start[31:16]} + {8'd0, advance_len[24:16]} + {16'd0, next_carry};
   wire [16:0] advance_sum2 = {1'b0, next_start[47:32]} + {16'd0, next_carry};
   wire [15:0] advance_sum3 = next_start[63:48] + {15'd0, next_carry};
 
@@ -287,7 +371,9 @@ module cycle_timer (
       cycles_armed <= 1'b1;
       settle <= SETTLE_CYCLES;
     end else begin
-      next_advance <= {next_advance[2:0], fire};
+      next_advance <= {next_advance[2:0], fire | catch_done};
+      if (catch_rotate)
+        next_start <= {catch_span[15:0], next_start[63:16]};
       if (next_advance[0]) begin
         next_start[15:0] <= advance_sum0[15:0];
         next_carry <= advance_sum0[16];
@@ -302,11 +388,24 @@ module cycle_timer (
       end
       if (next_advance[3])
         next_start[63:48] <= advance_sum3;
-      if (fire | time_load)
+      if (fire | catch_done | time_load)
         settle <= SETTLE_CYCLES;
       else if (settle != 4'd0)
         settle <= settle - 4'd1;
     end
+  end
+
+  // Note a fire until the next start is seen ahead of the time. A load
+  // clears the note, so the first start passed after it fires.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      after_start <= 1'b0;
+    else if (!cycles_run | time_load | cycle_base_load)
+      after_start <= 1'b0;
+    else if (fire)
+      after_start <= 1'b1;
+    else if (catch_start | (checked & ~due))
+      after_start <= 1'b0;
   end
 
   // Mark the cycle start and whether a cycle runs
@@ -393,7 +492,7 @@ module cycle_timer (
     end else begin
       to_red_low <= {1'b0, distance[11:0]} - {6'd0, lead_sum4};
       to_red_high <= distance[23:12];
-      to_red_valid <= cycles_run & (settle == 4'd0) & ~fire;
+      to_red_valid <= checked & ~fire;
       to_red_zero <= distance_negative;
       to_red_far <= ~distance_negative & ~(distance_in_range & (distance[31:24] == 8'd0));
     end
