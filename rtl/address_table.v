@@ -51,11 +51,10 @@ module address_table (
   reg         scan_age_valid;
   reg  [4:0]  scan_age_index;
   reg  [16:0] scan_age;
-  reg         best_valid;
-  reg  [4:0]  best_index;
-  reg  [16:0] best_age;
-  reg         oldest_valid;
-  reg  [4:0]  oldest_index;
+  reg         written;
+  reg  [4:0]  written_index;
+  wire [31:0] oldest_vector;
+  wire [4:0]  order_next [0:32];
   wire [31:0] entry_match;
   wire [1:0]  entry_port [0:31];
   wire [16:0] entry_stamp [0:31];
@@ -65,7 +64,6 @@ module address_table (
   wire [3:0] lookup_grant;
   wire [3:0] learn_grant;
   wire learn_in_flight = (key_valid & key_learn) | (match_valid & match_learn);
-  wire learn_retry;
 
   assign lookup_grant[0] = lookup_pending[0];
   assign lookup_grant[1] = lookup_pending[1] & ~lookup_pending[0];
@@ -81,7 +79,6 @@ module address_table (
 
   wire [3:0] grant = lookup_grant | learn_grant;
   wire [1:0] grant_port = {grant[3] | grant[2], grant[3] | grant[1]};
-  wire [3:0] retry_mask = learn_retry ? (4'd1 << match_port) : 4'd0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,7 +86,7 @@ module address_table (
       learn_pending <= 4'd0;
     end else begin
       lookup_pending <= (lookup_pending & ~lookup_grant) | lookup_req;
-      learn_pending <= (learn_pending & ~learn_grant) | learn_req | retry_mask;
+      learn_pending <= (learn_pending & ~learn_grant) | learn_req;
     end
   end
 
@@ -178,16 +175,40 @@ module address_table (
     end
   end
 
-  // Learn into the matching entry, a free one or the oldest. A learn that
-  // finds the table full before the scan has named an oldest entry waits.
+  // Learn into the matching entry, a free one or the oldest
   wire learn_done = match_valid & match_learn & ~match_key[GROUP_BIT];
   wire table_full = ~(|free_vector);
-  wire [31:0] oldest_vector = 32'd1 << oldest_index;
   wire [31:0] target_vector = hit ? match_vector : (table_full ? oldest_vector : free_vector);
-  wire learn_blocked = ~hit & table_full & ~oldest_valid;
 
-  assign learn_retry = learn_done & learn_blocked;
-  assign write_enable = (learn_done & ~learn_blocked) ? target_vector : 32'd0;
+  assign write_enable = learn_done ? target_vector : 32'd0;
+
+  // Keep the entries in the order of their last write, newest first. The
+  // last place names the oldest entry, the one whose address has gone
+  // longest without a frame. The order follows a write one cycle later,
+  // which is safe because learns are serialized and two writes are at
+  // least three cycles apart.
+  reg [4:0] write_index;
+  integer j;
+
+  always @(*) begin
+    write_index = 5'd0;
+    for (j = 0; j < 32; j = j + 1)
+      write_index = write_index | (write_enable[j] ? j[4:0] : 5'd0);
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+      written_index <= 5'd0;
+    end else begin
+      written <= |write_enable;
+      written_index <= write_index;
+    end
+  end
+
+  // Check that no write meets the order update of the write before it
+  a_write_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    written |-> ~(|write_enable));
 
   // Count milliseconds
   always @(posedge clk or negedge rst_n) begin
@@ -202,9 +223,9 @@ module address_table (
     end
   end
 
-  // Scan one entry per cycle for aging and for the oldest entry. A write
-  // to an entry already read by the scan voids that reading, so a
-  // refreshed entry is never aged out on its old stamp.
+  // Scan one entry per cycle for aging. A write to an entry already read by
+  // the scan voids that reading, so a refreshed entry is never aged out on
+  // its old stamp.
   wire [31:0] scan_read_hit = write_enable & (32'd1 << scan_index);
   wire [31:0] scan_age_hit = write_enable & (32'd1 << scan_read_index);
 
@@ -233,36 +254,6 @@ module address_table (
   // its age could wrap.
   wire expire = scan_age_valid & (age_time != 16'd0) & (scan_age > {1'b0, age_time});
   wire [31:0] expire_vector = expire ? (32'd1 << scan_age_index) : 32'd0;
-  wire older = scan_age_valid & (~best_valid | (scan_age >= best_age));
-  wire round_end = (scan_age_index == 5'd31);
-  wire [31:0] best_vector = 32'd1 << best_index;
-
-  // Keep the oldest entry of each scan round
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      best_valid <= 1'b0;
-      best_index <= 5'd0;
-      best_age <= 17'd0;
-      oldest_valid <= 1'b0;
-      oldest_index <= 5'd0;
-    end else begin
-      if (round_end) begin
-        best_valid <= 1'b0;
-        oldest_valid <= best_valid | older;
-        oldest_index <= older ? scan_age_index : best_index;
-      end else begin
-        if (older) begin
-          best_valid <= 1'b1;
-          best_index <= scan_age_index;
-          best_age <= scan_age;
-        end else if (|(write_enable & best_vector)) begin
-          best_valid <= 1'b0;
-        end
-        if (|(write_enable & oldest_vector))
-          oldest_valid <= 1'b0;
-      end
-    end
-  end
 
   // Set on learning, clear on aging; a learn wins over aging
   always @(posedge clk or negedge rst_n) begin
@@ -292,5 +283,32 @@ module address_table (
       );
     end
   endgenerate
+
+  // Move the written entry to the first place and the entries ahead of its
+  // old place one place back
+  wire [32:0] behind_write;
+
+  assign behind_write[32] = 1'b0;
+  assign order_next[0] = written_index;
+
+  generate
+    for (n = 0; n < 32; n = n + 1) begin : g_order
+      localparam [4:0] FIRST_ENTRY = 31 - n;
+      reg [4:0] entry;
+
+      assign behind_write[n] = behind_write[n + 1] | (entry == written_index);
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          entry <= FIRST_ENTRY;
+        else if (written & behind_write[n])
+          entry <= order_next[n];
+      end
+
+      assign order_next[n + 1] = entry;
+    end
+  endgenerate
+
+  assign oldest_vector = 32'd1 << order_next[32];
 
 endmodule
