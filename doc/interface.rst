@@ -334,7 +334,7 @@ of a port that forwards its frames cut-through.
    * - ``SCHED_MISS[N]``
      - 254 x the shortest ``CYCLE_LEN`` in force since the last fetch, and at
        least 5.24 ms. Read the four counters just before you write
-       ``CYCLE_LEN``, ``CYCLE_BASE_HI`` or the schedule, because a new cycle
+       ``CYCLE_LEN``, ``CYCLE_BASE_HI``, ``TIME_HI`` or the schedule, because a new cycle
        start can come early.
 
 Where requests meet

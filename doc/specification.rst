@@ -521,8 +521,15 @@ the receive port. A known address goes to its port, and a frame whose known
 port is the receive port is dropped. A frame whose only destination is a
 disabled port is dropped at once and not counted. Entries age out after
 ``AGE_TIME`` milliseconds without a frame from
-that address. The table holds 32 addresses. When it is full, the oldest entry
-is replaced.
+that address. The table holds 32 addresses. When it is full, a new address
+replaces the oldest entry, which is the one whose address has gone longest
+without a frame. The table keeps its entries in the order of their last frame
+(the frame that learned the address, or the last frame from it since), so of
+two entries whose last frames came in the same millisecond, the one whose
+frame came first is the older. An address that was just learned is the newest
+entry and is replaced only after all 31 others. When 32 addresses are learned
+one after the other and 4 new addresses follow, for example, the new
+addresses replace the first, second, third and fourth, in that order.
 
 Cycle timer
 -----------
@@ -531,7 +538,23 @@ The timer holds 64-bit nanoseconds and 24 fraction bits. Every core cycle it
 adds 10 ns plus ``RATE_CORR`` (a signed 24-bit value in units of 2^-24 ns per
 cycle, so ±100 ppm is about ±16,777). A cycle starts when the time reaches the
 next cycle start, which is ``CYCLE_BASE`` plus a whole number of
-``CYCLE_LEN``. The red phase lasts ``RED_LEN`` ns from the cycle start, and the
+``CYCLE_LEN``. The timer compares times as unsigned 64-bit numbers. When the
+next start already lies behind the time, because a ``TIME_HI`` load moved the
+time forward, a ``CYCLE_BASE_HI`` write gave a start in the past or
+``CYCLE_LEN`` was 0 for a while, one cycle starts at once. If further starts
+of the grid have passed as well, no cycle starts for them. The timer moves
+the next start to the first start of the grid more than 1,000 ns after the
+cycle that it started (within 4 ns of 1,000 ns over the ``RATE_CORR``
+range), and the cycles run on from there. The new next start is in place 90
+core cycles after that cycle start for a step of any size, and a start of the
+grid that falls within them is skipped as well, so a ``CYCLE_LEN`` below
+about 90 ns gives at most one cycle start per 1,000 ns, each on the grid. A
+load that moves the time back keeps the next start, so no cycle starts until
+the time reaches it. The cycle that a time step starts runs each port's list
+from its first entry, like every cycle, and the next start ends it. Entries
+that it has not reached by then are not sent, and a cut-through window that
+is still open closes and counts in ``SCHED_MISS``, so a planned frame is sent
+at most once in each cycle. The red phase lasts ``RED_LEN`` ns from the cycle start, and the
 green phase the rest. ``sync_cycle`` is high for one 20 ns reference period
 at each cycle start and ``sync_red`` is high during the red phase. Both
 change at most once per reference period, in the transmit phase. A rising
@@ -758,10 +781,11 @@ preamble and the gap. ``SCHED_MISS`` does not depend on the partner.
   fast against core time through ``RATE_CORR``, so the interval is
   254 x ``CYCLE_LEN``. Take the shortest ``CYCLE_LEN`` in force since the last
   fetch, because a shorter ``CYCLE_LEN`` shortens the interval from the next
-  cycle on. A ``CYCLE_BASE_HI`` write makes a new next start, which can come
-  sooner than ``CYCLE_LEN`` after the last one and add a pass of the list, so
-  read the four ``SCHED_MISS`` counters just before you write ``CYCLE_LEN``,
-  ``CYCLE_BASE_HI`` or the schedule. At any cycle length 65,534 x 80 ns less
+  cycle on. A ``CYCLE_BASE_HI`` write, a ``TIME_HI`` load or a ``CYCLE_LEN``
+  that was 0 can start a cycle sooner than ``CYCLE_LEN`` after the last one.
+  That adds one pass of the list and no more, however many starts the time
+  passed, so read the four ``SCHED_MISS`` counters just before you write
+  ``CYCLE_LEN``, ``CYCLE_BASE_HI``, ``TIME_HI`` or the schedule. At any cycle length 65,534 x 80 ns less
   100 ppm, 5.24 ms, is safe, so the interval is never less than that (254 ms
   at a 1 ms cycle).
 
