@@ -24,6 +24,14 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 # Drop hold between the unrelated core and SPI clocks. The bound above stays
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
 
+# Bound the arm flag's release of the transfer reset to 5 ns from its core edge to the first SCK rise, clock latencies included
+# A first transfer whose spi_cs_n falls before the flag rises leaves reset with the flag, and the specification lets its first
+# SCK rise come 5 ns after that edge (section Resets). Only the bit counter and the shift register take a new value at that
+# rise. The functional reset's release needs no such bound, because the flag that it clears holds the transfer reset for
+# three more core edges, and the release by spi_cs_n is timed against SCK by the input delay above.
+set_max_delay 5.0 -from [get_cells u_core.u_spi_slave.armed*] \
+  -to [get_cells {u_core.u_spi_slave.bit_count* u_core.u_spi_slave.shift_in*}]
+
 # Bound spi_cs_n into the core's arm synchronizer to its lead and one core period
 set_max_delay 35.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 # Drop hold of spi_cs_n into the core's arm synchronizer. Its hold against SCK stays

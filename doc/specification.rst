@@ -191,7 +191,12 @@ releases the functional reset, two for the ``spi_cs_n`` synchronizer and one
 for the flag. The ``spi_cs_n`` synchronizer first samples the pin at the
 fourth edge. A transfer whose ``spi_cs_n`` falls before the fourth edge is
 therefore ignored to its end. One whose ``spi_cs_n`` falls after the fourth
-edge is taken, provided that its first ``spi_sck`` rise comes after the sixth.
+edge is taken, provided that its first ``spi_sck`` rise comes at least 5 ns
+after the sixth edge, both taken at the pins. The 25 ns lead of ``spi_cs_n``
+gives that time to a transfer whose ``spi_cs_n`` falls just after the fourth
+edge. The arm flag's release of the transfer reset must reach the bit counter
+and the shift register within those 5 ns, clock latencies included, and the
+constraints bound it so.
 On silicon, a ``rst_n`` rise close to an edge can be seen one edge later, so
 the host starts its first transfer (``spi_cs_n`` fall) 100 ns after ``rst_n``
 rises.

@@ -44,7 +44,7 @@ REPORT_MODES := func shift bist
 REPORT_CORNERS := slow fast
 ROUTE_REPORTS := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(LAYOUT_BUILD)/reports/route_timing_$(mode)_$(corner).txt))
 VIEW_DIR := $(LAYOUT_BUILD)/views
-VIEWS := $(VIEW_DIR)/lippe_irt.lef $(VIEW_DIR)/lippe_irt.v $(VIEW_DIR)/lippe_irt_func.sdc \
+VIEWS := $(VIEW_DIR)/lippe_irt.lef $(VIEW_DIR)/lippe_irt.v \
   $(foreach corner,$(REPORT_CORNERS),$(VIEW_DIR)/lippe_irt_$(corner).lib $(VIEW_DIR)/lippe_irt_$(corner).spef)
 FINAL_PICTURE := $(LAYOUT_BUILD)/reports/lippe_irt_final_small.png
 
@@ -91,7 +91,7 @@ $(LAYOUT_BUILD)/reports/route_timing_%.txt: $(FINAL_DB) flow/report_route.tcl $(
 	  $(PNR) $(PNR_ARGS) -log $(LAYOUT_BUILD)/logs/report_route_$*.log flow/report_route.tcl
 
 # Write the views, one corner per session
-$(VIEW_DIR)/lippe_irt.lef $(VIEW_DIR)/lippe_irt.v $(VIEW_DIR)/lippe_irt_func.sdc $(VIEW_DIR)/lippe_irt_slow.lib $(VIEW_DIR)/lippe_irt_slow.spef &: \
+$(VIEW_DIR)/lippe_irt.lef $(VIEW_DIR)/lippe_irt.v $(VIEW_DIR)/lippe_irt_slow.lib $(VIEW_DIR)/lippe_irt_slow.spef &: \
   $(FINAL_DB) flow/views.tcl $(BACKEND_COMMON) $(LAYOUT_COMMON) $(SDC_FILES)
 	VIEW_CORNER=slow $(PNR) $(PNR_ARGS) -log $(LAYOUT_BUILD)/logs/views_slow.log flow/views.tcl
 

@@ -10,6 +10,14 @@ foreach master $sram_masters {
   lappend fast_libs $kit_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
+# Typical corner views, for the hand-off's constraints at that corner
+set typ_libs [list \
+  $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+foreach master $sram_masters {
+  lappend typ_libs $kit_sram/lib/${master}_typ_1p20V_25C.lib
+}
+
 # Clock tree
 # Liberty limits every pin, clock pins too, to a fanout of 8.
 set clock_fanout 8
@@ -51,9 +59,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
-# Read the kit with one or both corners, the slow one first
+# Read the kit with one or more corners, the slow one first
 proc read_kit_corners {corners} {
-  global tech_lef cell_lefs slow_libs fast_libs
+  global tech_lef cell_lefs slow_libs typ_libs fast_libs
   set ::loaded_corners $corners
   define_corners {*}$corners
   read_lef $tech_lef

@@ -9,19 +9,21 @@ RUN ?=
 # Parasitics as the sign-off timed the design: its own extraction of this database at each corner
 SIGNOFF_OUT ?= build/signoff/lippe_irt
 HANDOFF_SPEF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_CORNERS := $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(word 1,$(subst :, ,$(corner))))
+HANDOFF_MODES := func shift bist
 
 # What the back end has written, copied as it is
 HANDOFF_DEF := $(HANDOFF_LAYOUT)/final.def
 HANDOFF_COPIES := lippe_irt.gds:final.gds lippe_irt.v:final.v lippe_irt.lef:views/lippe_irt.lef \
-  lippe_irt_slow.lib:views/lippe_irt_slow.lib lippe_irt_fast.lib:views/lippe_irt_fast.lib \
-  lippe_irt_func.sdc:views/lippe_irt_func.sdc
+  lippe_irt_slow.lib:views/lippe_irt_slow.lib lippe_irt_fast.lib:views/lippe_irt_fast.lib
 HANDOFF_SPEF_SOURCES := $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
 HANDOFF_INPUTS := $(HANDOFF_DEF) $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF_LAYOUT)/$(word 2,$(subst :, ,$(copy)))) \
   $(SIGNOFF_OUT)/layout/final.def $(HANDOFF_SPEF_SOURCES)
 
 # What the hand-off adds from the final DEF
-HANDOFF_MADE := lippe_irt_pg.v $(foreach corner,$(HANDOFF_SPEF_CORNERS),lippe_irt_$(word 1,$(subst :, ,$(corner))).spef) \
-  lippe_irt_shift.sdc lippe_irt_bist.sdc lippe_irt_pads.csv
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),lippe_irt_$(mode)_$(corner).sdc))
+HANDOFF_MADE := lippe_irt_pg.v $(foreach corner,$(HANDOFF_CORNERS),lippe_irt_$(corner).spef) \
+  $(HANDOFF_SDC) lippe_irt_pads.csv
 HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF_DIR)/$(word 1,$(subst :, ,$(copy)))) \
   $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MADE))
 HANDOFF_STAMP := $(HANDOFF_WORK)/inputs.sha
@@ -32,8 +34,14 @@ CHECK_LOGS ?= $(CHECKS_BUILD)/logs
 
 .PHONY: handoff handoff-clean pad-list signoff-checklist checks-log
 
+# Time the delivered views of every mode and corner against the sign-off's own timing of the database, and show
+# that the check fails on the slow corner's constraints timed at the fast corner
 handoff: $(HANDOFF_DIR)/manifest.txt
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR) from $(HANDOFF_DEF), run $(RUN)"
+	@$(MAKE) --no-print-directory check-handoff-timing CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_SIGNOFF=$(SIGNOFF_OUT) \
+	  CHECKS_BUILD=$(HANDOFF_WORK)
+	@$(MAKE) --no-print-directory check-handoff-timing-fail CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_SIGNOFF=$(SIGNOFF_OUT) \
+	  CHECKS_BUILD=$(HANDOFF_WORK)
 
 # Stamp the database and views by content; nothing here starts a layout stage
 # The inputs are no prerequisites, so that make never rebuilds the database on the way to a hand-off.
@@ -46,7 +54,7 @@ $(HANDOFF_STAMP): FORCE
 	  { echo "handoff: $(SIGNOFF_OUT) timed another database than $(HANDOFF_DEF)"; exit 1; }
 	$(call content-stamp,$(HANDOFF_INPUTS),$(HANDOFF_LAYOUT))
 
-# Copy the GDS, netlist, LEF, Liberty and func constraints
+# Copy the GDS, netlist, LEF and Liberty
 define handoff-copy
 $(HANDOFF_DIR)/$(1): $(HANDOFF_STAMP)
 	@mkdir -p $$(@D)
@@ -75,10 +83,13 @@ $(HANDOFF_DIR)/lippe_irt_$(1).spef: $(HANDOFF_STAMP)
 endef
 $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(eval $(call handoff-spef,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))))
 
-# Constraints of the test modes, written as the views' func constraints are
-$(HANDOFF_DIR)/lippe_irt_shift.sdc $(HANDOFF_DIR)/lippe_irt_bist.sdc: $(HANDOFF_DIR)/lippe_irt_%.sdc: \
-  $(HANDOFF_STAMP) $(HANDOFF_SCRIPT) $(SDC_FILES)
-	$(call handoff-session,sdc,HANDOFF_MODE=$*,sdc_$*)
+# Constraints of each mode at each corner, each written with that corner alone from its delivered SPEF
+# The forwarded references' source latency in them is that corner's, so no file serves another corner.
+define handoff-sdc
+$(HANDOFF_DIR)/lippe_irt_$(1)_$(2).sdc: $(HANDOFF_STAMP) $(HANDOFF_DIR)/lippe_irt_$(2).spef $(HANDOFF_SCRIPT) $(SDC_FILES)
+	$$(call handoff-session,sdc,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_DIR)/lippe_irt_$(2).spef,sdc_$(1)_$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff-sdc,$(mode),$(corner)))))
 
 # Pad list
 $(HANDOFF_DIR)/lippe_irt_pads.csv: $(HANDOFF_STAMP) scripts/pad_list.py scripts/layout_data.py
@@ -90,6 +101,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) FORCE
 	  echo "# commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ', with local changes')"; \
 	  echo "# database $(abspath $(HANDOFF_DEF)) $$(sha256sum $(HANDOFF_DEF) | cut -c1-64)"; \
 	  echo "# parasitics from the sign-off output $(abspath $(SIGNOFF_OUT)), which timed the same database"; \
+	  echo "# constraints by mode and corner, each to be read only with the SPEF and Liberty of its own corner"; \
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)); } > $@.new
 	@mv $@.new $@
 	@echo "handoff: wrote $@"

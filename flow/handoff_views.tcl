@@ -7,11 +7,16 @@ set work_dir $::env(HANDOFF_WORK)
 set step $::env(HANDOFF_STEP)
 file mkdir $handoff_dir $work_dir
 
-# Read the final DEF at the slow corner
+# Read the final DEF, at the slow corner for the netlist and at the constraints' own corner for them
 # The DEF is the final database's own copy, written with it, and any OpenROAD build reads it.
-read_kit_corners slow
+if {$step eq "sdc"} {
+  set corner $::env(HANDOFF_CORNER)
+} else {
+  set corner slow
+}
+read_kit_corners $corner
 read_def $::env(HANDOFF_DEF)
-log_step "read $::env(HANDOFF_DEF)"
+log_step "read $::env(HANDOFF_DEF) at corner $corner"
 
 if {$step eq "netlist"} {
   # Write the netlist with supply pins, without the cells that have no function, as final.v leaves them out
@@ -19,17 +24,16 @@ if {$step eq "netlist"} {
   write_verilog -include_pwr_gnd -remove_cells $physical_cells $handoff_dir/lippe_irt_pg.v
   log_step "wrote $handoff_dir/lippe_irt_pg.v"
 } elseif {$step eq "sdc"} {
-  # Write one mode's constraints as the back end writes those of func for the views
-  # The forwarded references' source latency comes from the extracted wires, so the
-  # constraints are read and the wires extracted exactly as flow/views.tcl does it.
+  # Write one mode's constraints for one corner
+  # The forwarded references' source latency is fixed at this corner's arrivals, so each corner gets a file
+  # of its own, and the arrivals come from the SPEF that is delivered beside it for that corner.
   set mode $::env(HANDOFF_MODE)
   set ::env(LAYOUT_SDC) constraints/$mode.sdc
   read_constraints_built 1
-  extract_for_timing $work_dir/lippe_irt_$mode.spef
+  read_spef $::env(HANDOFF_SPEF)
   set_forwarded_latency
-  write_sdc $handoff_dir/lippe_irt_$mode.sdc
-  file delete $work_dir/lippe_irt_$mode.spef
-  log_step "wrote $handoff_dir/lippe_irt_$mode.sdc"
+  write_sdc $handoff_dir/lippe_irt_${mode}_$corner.sdc
+  log_step "wrote $handoff_dir/lippe_irt_${mode}_$corner.sdc"
 } else {
   error "unknown hand-off step $step"
 }

@@ -22,10 +22,10 @@ set_forwarded_latency
 log_step "write $view_dir/lippe_irt_$corner.lib"
 write_timing_model -scene $corner -library_name lippe_irt_$corner $view_dir/lippe_irt_$corner.lib
 
-# Write the abstract, the netlist and the constraints once
+# Write the abstract and the netlist once
+# The hand-off writes the constraints, one file for each mode and corner, because they hold a corner's reference latency.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/lippe_irt.lef
   file copy -force $build_dir/final.v $view_dir/lippe_irt.v
-  write_sdc $view_dir/lippe_irt_func.sdc
-  log_step "wrote $view_dir/lippe_irt.lef, lippe_irt.v and lippe_irt_func.sdc"
+  log_step "wrote $view_dir/lippe_irt.lef and lippe_irt.v"
 }

@@ -24,6 +24,8 @@ CHECK_SDC ?= constraints/func.sdc
 CHECK_SPEF ?=
 CHECK_RCX_RULES ?= $(KIT_PLATFORM)/rcx_patterns.rules
 CHECK_CURRENTS ?= build/signoff/lippe_irt/ir
+CHECK_SIGNOFF ?= build/signoff/lippe_irt
+CHECK_HANDOFF ?= build/handoff
 CHECK_RTL ?= $(RTL_FILES)
 CHECK_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(KIT_PLATFORM)/lef/sg13g2_io.lef $(KIT_PLATFORM)/lef/bondpad_70x70.lef \
@@ -34,9 +36,9 @@ CHECK_CLOCK_REPORT := $(CHECKS_BUILD)/clock/report.txt
 # Pin sides have no check here, because scripts/check_floorplan.py already holds every pad to its side
 # and its place in the pad ring.
 CHECKS := check-scan-shift check-bist-netlist check-reset-x check-insertion-delay check-port-skew \
-  check-em check-decap-share check-spares check-signal-layers check-route-overflow
+  check-em check-decap-share check-spares check-signal-layers check-route-overflow check-spi-release
 
-.PHONY: checks checks-fail $(CHECKS)
+.PHONY: checks checks-fail $(CHECKS) check-handoff-timing check-handoff-timing-fail
 
 # Run every check, and fail at the end if any failed
 checks:
@@ -88,6 +90,29 @@ check-signal-layers:
 ROUTE_LOGS := $(LAYOUT_BUILD)/logs/11_global_route.log:2 $(LAYOUT_BUILD)/logs/12_reference.log:2
 check-route-overflow:
 	$(PYTHON) $(ROUTE_OVERFLOW_HOOK) $(addprefix --log ,$(ROUTE_LOGS))
+
+# Release of the SPI transfer reset by the arm flag at the slow corner, with the sign-off's parasitics
+# The bound must be the least time from the flag's core edge to the first SCK rise (Lippe-IRT specification,
+# section Resets), counted with both clocks' latencies.
+STA ?= sta
+SPI_RELEASE_NS := 5.0
+SPI_RELEASE_ARGS = RELEASE_NETLIST=$(CHECK_NETLIST) RELEASE_SPEF=$(CHECK_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+  RELEASE_LEAST_NS=$(SPI_RELEASE_NS) RELEASE_SDC=$(CHECK_SDC)
+check-spi-release:
+	$(SPI_RELEASE_ARGS) RELEASE_ROOT=. $(STA) -no_init -no_splash -exit scripts/spi_release.tcl
+
+# Hand-off views of every mode at each delivered corner against the sign-off's timing of the same database
+# The hand-off is made after the sign-off, so make handoff runs this check and CHECKS leaves it out.
+check-handoff-timing:
+	$(PYTHON) scripts/handoff_timing.py --handoff $(CHECK_HANDOFF) --signoff $(CHECK_SIGNOFF) \
+	  --build $(CHECKS_BUILD)/handoff_timing --timer $(STA) --jobs 4
+
+# Show that it fails on the slow corner's constraints at the fast corner, as the hand-off once delivered them
+check-handoff-timing-fail:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	@$(call expect-failure,handoff_timing,$(PYTHON) scripts/handoff_timing.py --handoff $(CHECK_HANDOFF) \
+	  --signoff $(CHECK_SIGNOFF) --sdc lippe_irt_{mode}_slow.sdc --modes func --corners fast \
+	  --build $(CHECKS_BUILD)/bad/handoff_timing --timer $(STA),FAIL handoff_timing: func fast: off the sign-off)
 
 # Testbench runs on the RTL in four states
 # A run's plusargs are joined by commas here, and the log is named after them.
@@ -171,6 +196,12 @@ checks-fail:
 	@sed -f tests/cases/route_overflow_bad.sed $(LAYOUT_BUILD)/logs/11_global_route.log > $(CHECKS_BUILD)/bad/11_global_route.log
 	@$(call expect-failure,route_overflow,$(PYTHON) $(ROUTE_OVERFLOW_HOOK) --log $(CHECKS_BUILD)/bad/11_global_route.log:2,\
 	  global route 2 ends with 7 tracks of overflow)
+	@rm -rf $(CHECKS_BUILD)/bad/spi_release
+	@mkdir -p $(CHECKS_BUILD)/bad/spi_release
+	@cp -r constraints $(CHECKS_BUILD)/bad/spi_release/
+	@sed -i -f tests/cases/spi_release_bad.sed $(CHECKS_BUILD)/bad/spi_release/constraints/host.sdc
+	@$(call expect-failure,spi_release,env $(SPI_RELEASE_ARGS) RELEASE_ROOT=$(CHECKS_BUILD)/bad/spi_release \
+	  $(STA) -no_init -no_splash -exit scripts/spi_release.tcl,bounded otherwise than by the least time)
 	@$(MAKE) --no-print-directory race-fail
 	@echo "checks-fail: every check failed on its bad input"
 

@@ -169,5 +169,18 @@ reason = "The core loads the read word within the dummy byte (400 ns at 20 MHz) 
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_spi_slave.armed", "u_core.u_test_control.func_reset_q"]
-reason = "Both reset the SPI shift registers asynchronously. The arm flag rises once after the chip reset and the functional reset is released only while spi_cs_n is high, when SCK stands still, so no SCK edge meets a release; the testbench starts a write right after reset ends."
+from = ["u_core.u_spi_slave.armed"]
+to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.shift_in", "u_core.u_spi_slave.command_write", "u_core.u_spi_slave.command_read", "u_core.u_spi_slave.transfer_addr", "u_core.u_spi_slave.read_active", "u_core.u_spi_slave.shift_out"]
+reason = "The arm flag rises once after the chip reset, at the sixth core edge, and where spi_cs_n is already low it releases the transfer reset of the SPI shift logic then. The specification puts the first SCK rise at least 5 ns after that edge, and the constraints bound the release to the bit counter and shift register by those 5 ns with both clocks' latencies. The command, address, read flag and read shift register take nothing but their reset values before the eighth SCK rise, so the one-period bound of the core-to-SCK paths serves them. The testbench starts the first transfer in each core cycle around the arming."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_test_control.func_reset_q"]
+to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.shift_in", "u_core.u_spi_slave.command_write", "u_core.u_spi_slave.command_read", "u_core.u_spi_slave.transfer_addr", "u_core.u_spi_slave.read_active", "u_core.u_spi_slave.shift_out"]
+reason = "The functional reset asserts the transfer reset of the SPI shift logic asynchronously, but its release never releases it: the reset also clears the arm flag, which holds the transfer reset until it is set three core edges later."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_test_control.func_reset_q"]
+to = ["u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_addr", "u_core.u_spi_slave.request_wdata", "u_core.u_spi_slave.u_ack_sync.sync_stage1", "u_core.u_spi_slave.u_ack_sync.sync_stage2"]
+reason = "The functional reset is released three core edges after rst_n rises, and rst_n may pulse during a transfer, so SCK can meet the release. The inputs of these registers then equal their reset values, so each keeps its value whichever SCK edge first sees the release. The transfer reset holds the bit counter and command at zero until spi_cs_n rises, so no word is handed over and the request registers hold. The acknowledge toggle that u_ack_sync samples is cleared by the same reset and stays low until a request is taken. The testbench pulses rst_n in the middle of a write."
