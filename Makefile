@@ -89,7 +89,7 @@ signoff-design:
 # Checks of every landing, in two chains side by side: the RTL's and the netlist's and layout's
 # Each chain runs its steps in order and stops at its first failure. Run one after the other, the
 # two took 22.9 minutes, 13.4 of them in the mutant check, whose time follows the locked bench's.
-CI_RTL_STEPS ?= signoff-design bench-4state
+CI_RTL_STEPS ?= signoff-design bench-4state bench-4state-extra
 CI_LAYOUT_CHAIN ?= synth $(CI_LAYOUT_STEPS) equivalence early
 CI_DIR := build/ci
 

@@ -157,6 +157,17 @@ bench-4state:
 	if [ -n "$$failed" ]; then echo "bench-4state: failed:$$failed ($$total s)"; exit 1; fi; \
 	echo "bench-4state: passed $(words $(BENCH_RUNS)) of $(words $(BENCH_RUNS)) runs in $$total s"
 
+# The project's own testbench beside the locked one, as the sign-off configuration declares it
+# The sign-off command runs it only in its coverage and mutant checks, so its runs are judged here as well.
+read-extra = $(shell $(PYTHON) -c 'import tomllib; bench = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"][0]; print($(1))')
+EXTRA_BENCH_RUNS ?= $(call read-extra," ".join(",".join(run.split()) for run in bench["plusargs"]))
+
+.PHONY: bench-4state-extra
+bench-4state-extra:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-4state BENCH_BUILD=$(CHECKS_BUILD)/bench_4state_extra \
+	  BENCH_TOP="$(call read-extra,bench["top"])" BENCH_FILES="$(call read-extra," ".join(bench["files"]))" \
+	  BENCH_RUNS="$(EXTRA_BENCH_RUNS)"
+
 # Run a check on a bad input, and pass only if it fails with the expected line
 # $(1) is the check, $(2) its command and $(3) a text that its failure must print.
 define expect-failure

@@ -43,25 +43,13 @@ the routed release database that rewires spare cells and routes only the
 touched nets, with a sign-off configuration of its own whose `[frozen]` table
 holds the change to metal.
 
-Change 2, release 2.1's counter reads that clear, is made that way on
-release 2.0:
-
-| Part | What it is |
-|---|---|
-| `eco/eco2.patch` | the RTL and testbench change, which make applies to a copy in `build/eco2/src` |
-| `eco/eco2.tcl` | the stage on release 2.0's routed database |
-| `signoff/lippe_irt_eco2.toml` | the change's sign-off configuration, with the same limits and its `[frozen]` table |
-| `make eco2` | the changed database, its GDS and views, and the synthesis of the patched copy |
-| `make eco2-design` | the design description and testbench of the patched copy |
-| `make signoff-eco2` | the change's sign-off, then its own checks and each of them on its bad input |
-| `make eco2-handoff RUN=NAME` | the change's hand-off views in `build/handoff-eco2/` |
-| `make eco2-fault-fail` | the change's testbench runs on copies of the patched RTL with one fault put in, each of which must fail |
-
-`make signoff` builds release 2.0, signs it off, and then makes and signs off
-the change, one after the other. Side by side, two sign-offs ran this
-machine's 47 GB out of memory (run so-10). Each sign-off spends most of its
-time in one single-threaded DRC deck, so the whole run takes about seven
-hours; the change's runs on faulty copies run beside its own sign-off.
+Change 2, counter reads that clear, was first made that way on release 2.0's
+database. Release 2.1 carries it in the RTL and is laid out anew, so its
+patch (`eco/eco2.patch`), stage (`eco/eco2.tcl`), configuration
+(`signoff/lippe_irt_eco2.toml`), make include (`eco/eco.mk`) and checks stay
+in the tree outside the build and CI, and run at f40735c: there `make
+eco2` makes the change on release 2.0's routed database, `make signoff-eco2`
+signs it off and `make eco2-fault-fail` runs its bench on faulty copies.
 
 Change 1 was made the same way in release 1.1. Its patch, stage and checks
 stand at release 1.1's commit (5ea7a9f) and no longer in the main build,
@@ -77,3 +65,14 @@ that measurement.
 
 `make race-fail` runs the counter race on copies of the sources with faults
 put in, and `make checks-fail` calls it.
+
+## The extra testbench and its faults
+
+The locked testbench files stay as the lock gives them. Runs that they have no
+room for stand in `tb/lippe_irt_extra_tb.sv`, which the sign-off
+configuration declares as an extra bench. The sign-off command runs it in its
+coverage and mutant checks only, so `make bench-4state-extra` runs it in four
+states, and CI runs that after `make bench-4state`. Each `[[fault]]` of the
+configuration applies a patch from `tests/faults/` (a mend of release 2.1
+taken back, or change 2's counter clear with one fault in it) to a copy of the
+project, and the run of the extra bench that covers it must fail there.
