@@ -193,14 +193,16 @@ set capture_registers 8
 # At a target density of 0.6 the densest spot of the centre band needed 110% of what detailed
 # routing can fill at global routing. At 0.5 it needs 101%, for 7% more wire and the same slack.
 # Scan, repair and spares take the starting 53% to about 59% here; the limit leaves the
-# clock tree, hold buffers and decap room before routing.
-set place_density 0.50
+# clock tree, hold buffers and decap room before routing. The release 2.1 netlist, 2.6% larger,
+# overflowed by 11 to 16 tracks at 0.50; 0.48 is the lowest target that the placer takes here.
+set place_density 0.48
 # Around each inner macro corner, three squares of this side outside the macro are held to this
 # cell density, in percent. A side of 75 um closes the 150 um north and south channels at their ends.
 # At 100 um the cells pushed out of the corners filled the crossing of the north channels with the
-# centre channel, which then overflowed by 116 tracks.
-set corner_zone 75
-set corner_density 30
+# centre channel, which then overflowed by 116 tracks. Release 2.1 left 1 to 4 tracks over beside
+# the corners at 75 um and 30%, and 0 to 1 at 85 um and 20% (runs/gr-05.rst).
+set corner_zone 85
+set corner_density 20
 set place_utilization_max 0.65
 
 # Picture
