@@ -1159,6 +1159,13 @@ change's description were fixed for each, and the rows give the fix or the
 reason for none. The runs named are those of the change's testbench, and
 ``+test=preempt`` is release 2.0's.
 
+The review was of the change made in metal on release 2.0's database, which
+stands at f40735c. Release 2.1 carries the change in its RTL and is laid out
+anew, so ``READ_CLEAR`` is a register of the host registers on a scan chain
+like every other, its logic is synthesized, and the fixes of C10 and C11,
+which concern the spare cells, do not apply to it. The change's runs stand in
+the extra testbench.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 30 29
@@ -1446,11 +1453,9 @@ reason for none. The runs named are those of the change's testbench, and
        path, and the documents set no timing, DRC, LVS or equivalence
        requirement for release 2.1.
      - medium
-     - The change has its own sign-off configuration with the release's
-       limits, which ``make signoff`` runs after the release's, and the
-       specification says so (section "Layout of the change").
-     - The change's sign-off, which has not yet run to its end (so-10,
-       ``runs/so-10.rst``).
+     - Release 2.1 carries the change in its RTL and is laid out anew, so it
+       is timed, checked and signed off as a whole chip in every mode.
+     - The release run of release 2.1 (``runs/so-11.rst``).
 
 The following cases were also worked through against the change's RTL and
 its stage, and found sound. A counter write at ``READ_CLEAR`` 1 reaches no
@@ -1466,7 +1471,7 @@ gate of read data bit 3, so every other register's strobe, the ``TIME_LO``
 holding register's included, is release 2.0's.
 
 The bench of change 2 also found one case in release 2.0's own function,
-which stays open and is not changed by release 2.1:
+which release 2.1 mends:
 
 .. list-table::
    :header-rows: 1
@@ -1481,12 +1486,13 @@ which stays open and is not changed by release 2.1:
      - A frame that starts on a port before a cut-through window opens and is
        still arriving when it opens made both egress ports of that window send
        56 preamble dibits with no start delimiter, and the window counted no
-       ``SCHED_MISS``. The specification does not say what a window does with
-       a frame already in progress.
+       ``SCHED_MISS``. The egress select took the carrier's rise behind the
+       source multiplexer, so a source change as the window opened read a
+       carrier already high as a rise.
      - medium
-     - None in release 2.1, which is metal-only for the counters. The case is
-       listed as a weakness, and ``+test=read_clear_sum`` keeps its frames
-       clear of the windows so that its sums do not rest on it.
-     - Not tested: no run of the bench makes the case on purpose; it was seen
-       once while ``+test=read_clear_sum`` was written, and its cause is not
-       traced.
+     - The rise is taken on each receive port's carrier ahead of the
+       multiplexer. The frame is stored and forwarded in the green phase, and
+       the window counts a miss (specification, section "Red phase").
+     - ``+test=ct_window_open`` of the extra testbench, with the preamble
+       1,000 ns and 545 ns before the window; it fails with the mend taken
+       back (``tests/faults/window_open.patch``).

@@ -253,7 +253,7 @@ Memory test
 Scan test
 ---------
 
-.. list-table:: Scan chains (final netlist of run so-01)
+.. list-table:: Scan chains (final netlist of run so-11)
    :header-rows: 1
 
    * - Chain
@@ -263,19 +263,19 @@ Scan test
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 4,004
+     - 4,076
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 4,004
+     - 4,076
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 4,004
+     - 4,076
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 4,003
+     - 4,076
 
 To enter scan test, set ``test_mode`` to 1 and hold ``bist_en`` at 0. Shift
 with ``scan_en`` at 1 and ``clk`` at 25 MHz or less, and capture with

@@ -964,49 +964,10 @@ The outcomes below hold with ``READ_CLEAR`` at 1 unless a row says otherwise.
 Layout of the change
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 is a metal-only change of the routed release 2.0 database. It
-wires six spare cells of three spare groups, and no cell is added or moved.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Group
-     - Function
-   * - ``spare_96_sg13g2_dfrbpq_1``
-     - 96
-     - holds ``READ_CLEAR``, reset by a net of the host registers'
-       functional reset
-   * - ``spare_96_sg13g2_mux2_2``
-     - 96
-     - keeps ``READ_CLEAR``, selecting write data bit 3 when the enable of
-       the ``CONTROL`` write's clock gate is high and the register's own
-       output otherwise
-   * - ``spare_87_sg13g2_nor2_2``
-     - 87
-     - makes the register read strobe from the register decode and the
-       command's write bit
-   * - ``spare_87_sg13g2_mux2_2``
-     - 87
-     - selects the read strobe or the write strobe by ``READ_CLEAR`` and feeds
-       the one buffer that drives the clears of all 20 counters and nothing
-       else
-   * - ``spare_97_sg13g2_a21oi_2``, ``spare_97_sg13g2_inv_4``
-     - 97
-     - OR ``READ_CLEAR`` into bit 3 of the read data when ``CONTROL`` is
-       selected
-
-The spare register is on no scan chain, and the four chains keep release
-2.0's 4,004, 4,004, 4,004 and 4,003 registers. In capture its value is
-unknown, because test mode bypasses the asynchronous resets and no chain
-loads it, and that value selects the counters' clear strobe. Capture
-patterns for release 2.1 must therefore treat it as an unknown, and a pattern
-in which the read and write strobes differ captures unknown values in the
-counters that the decode selects. The six cells have no scan coverage.
-
-The changed layout has its own sign-off configuration with the release's
-limits (timing in every mode at both corners, DRC, LVS and equivalence with
-the release 2.1 RTL), which ``make signoff`` runs after the release's.
+Release 2.1 is synthesized and laid out from its RTL in release 2.0's
+outline. ``READ_CLEAR`` is a register of the host registers, on a scan chain
+like every other register, so capture patterns cover it and the counters'
+clear strobe. The four chains hold 4,076 registers each.
 
 Floorplan, budgets and power
 ----------------------------

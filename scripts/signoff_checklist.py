@@ -25,6 +25,7 @@ PROJECT_CHECKS = {
     "em": "scripts/em.py",
     "decap_share": "scripts/decap_share.py",
     "spares": "scripts/spares.py",
+    "spi_release": "scripts/spi_release.tcl",
 }
 
 MET, NOT_MET, WAIVED, NOT_RUN = "met", "not met", "waived", "not run"
@@ -595,9 +596,9 @@ def main():
               + (f". {rst_text(verdict_text)}" if verdict_text else "") + ".", ""]
 
     # Decap, spares, scan and BIST
-    lines += ["Decap, spare cells, scan and BIST", "---------------------------------", ""]
+    lines += ["Decap, spare cells, scan, BIST and the SPI release", "--------------------------------------------------", ""]
     rows = []
-    for name in ("decap_share", "spares", "scan_shift", "bist_netlist", "reset_x"):
+    for name in ("decap_share", "spares", "scan_shift", "bist_netlist", "reset_x", "spi_release"):
         state, reason, verdict_text = sources.project(name)
         details = [match.group(1) for match in sources.log_lines(name, r"(?:ok|FAIL)\s{2,}(.*)")][:4]
         rows.append([f"``{PROJECT_CHECKS[name]}``", rst_text(verdict_text), rst_text("; ".join(details)),
