@@ -8,7 +8,7 @@ back end's extracted report; none of them is a sign-off figure unless the row
 says so. ``runs/signoff.csv`` holds the main figures that the sign-off
 command's record check compares with; it is written by
 ``signoff run signoff/lippe_irt.toml --record``, last in the whole release run
-so-08 (``make signoff SIGNOFF_ARGS=--record``) on its own views. Hold at placement is before the clock tree and before
+so-11 (``make signoff SIGNOFF_ARGS=--record``) on its own views. Hold at placement is before the clock tree and before
 hold repair.
 
 .. list-table::
@@ -311,6 +311,33 @@ hold repair.
      - release 2.0: DRC 3 of 3, LVS 25 of 25; change: not run to its end
      - change: cells added 0, moved 0
      - `so-10 <so-10.rst>`_
+   * - bench-04
+     - extra testbench in four states, before and after the five mends of release 2.1, and on fifteen faulty copies
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5 of 5 mend runs fail before and pass after; 9 of 9 runs pass at 86f3017; 15 of 15 faults caught
+     - `bench-04 <bench-04.rst>`_
+   * - gr-05
+     - release 2.1 through the reference stage: release 2.0's placement settings and 14 trials
+     - +0.422 (2.0's settings), +0.489 (taken), slow, reference stage
+     - 0
+     - +0.299 (taken)
+     - 16, 11 / 13, 13 with 2.0's settings; 0, 0 / 1, 0 taken
+     - 0 router violations
+     - 61,443 synthesized; 52.9% at the start
+     - `gr-05 <gr-05.rst>`_
+   * - so-11
+     - make signoff SIGNOFF_ARGS=--record at 5326783: release 2.1 built and signed off, SIGNOFF OPEN 28 passed, open routing and goals, faults 15 of 15, record written; own checks pass but the overflow check (1 track)
+     - +0.607 / +0.553 / +0.562 (slow / typ / fast), sign-off
+     - 0
+     - +0.068 (fast), sign-off
+     - 0, 0 / 1, 0
+     - DRC 3 of 3, LVS 25 of 25
+     - 61,443 synthesized; 52.9% at the start
+     - `so-11 <so-11.rst>`_
 
 The die goal of release 2.0, which runs gr-03, gr-04 and so-09 tried and
 missed, has one record of its own across those runs:

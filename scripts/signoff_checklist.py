@@ -26,6 +26,7 @@ PROJECT_CHECKS = {
     "decap_share": "scripts/decap_share.py",
     "spares": "scripts/spares.py",
     "spi_release": "scripts/spi_release.tcl",
+    "route_overflow": "tools/route_overflow.py",
 }
 
 MET, NOT_MET, WAIVED, NOT_RUN = "met", "not met", "waived", "not run"
@@ -498,6 +499,11 @@ def main():
     try:
         limits = tomllib.load(open(args.limits, "rb"))
         config = tomllib.load(open(args.config, "rb"))
+        # Take the corners and modes of the files that the configuration includes
+        for included in config.get("include", []):
+            for key, value in tomllib.load(open(included, "rb")).items():
+                if key in ("corner", "mode"):
+                    config.setdefault(key, []).extend(value)
         sources = Sources(args.signoff, args.checks, config, limits)
     except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL signoff_checklist: cannot read the sign-off report or the limits: {error}")
@@ -596,9 +602,9 @@ def main():
               + (f". {rst_text(verdict_text)}" if verdict_text else "") + ".", ""]
 
     # Decap, spares, scan and BIST
-    lines += ["Decap, spare cells, scan, BIST and the SPI release", "--------------------------------------------------", ""]
+    lines += ["The project's checks of the final layout", "----------------------------------------", ""]
     rows = []
-    for name in ("decap_share", "spares", "scan_shift", "bist_netlist", "reset_x", "spi_release"):
+    for name in ("decap_share", "spares", "scan_shift", "bist_netlist", "reset_x", "spi_release", "route_overflow"):
         state, reason, verdict_text = sources.project(name)
         details = [match.group(1) for match in sources.log_lines(name, r"(?:ok|FAIL)\s{2,}(.*)")][:4]
         rows.append([f"``{PROJECT_CHECKS[name]}``", rst_text(verdict_text), rst_text("; ".join(details)),

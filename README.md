@@ -7,56 +7,56 @@ A rate-corrected nanosecond timer divides time into cycles with a red phase,
 in which planned frames are sent or cut-through forwarded at their times, and
 a green phase, in which ordinary frames are stored in a shared frame memory
 and sent by priority, with IEEE 802.3br fragments across the red boundary. A
-host configures the chip over SPI and reads 20 event counters.
+host configures the chip over SPI and reads 20 event counters, which can
+clear when read.
 
-![Layout of release 2.0: pad ring, eight SRAMs, standard cells, fill](doc/layout.png)
+![Layout of release 2.1: pad ring, eight SRAMs, standard cells, fill](doc/layout.png)
 
-The picture is drawn by `flow/picture.tcl` from release 2.0's routed
-database (run so-08): pad ring, the eight SRAMs, the standard cells in grey,
+The picture is drawn by `flow/picture.tcl` from release 2.1's routed
+database (run so-11): pad ring, the eight SRAMs, the standard cells in grey,
 and the centre-channel keep-outs beside the schedule and descriptor SRAMs in
 black. The chip is flat, so its sign-off timing is its flat timing.
 
-## Targets of release 2.0
+## Targets of release 2.1
 
-Figures of release 2.0, run so-08, unless the row says otherwise.
+Figures of release 2.1, run so-11 (`make signoff SIGNOFF_ARGS=--record` from
+a clean clone of design commit 5326783), unless the row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000, port 0 receive (all eight directions 8.000) | testbench `+test=workload`, bench-03 | met |
-| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through`, so-08 | met |
-| Planned size | about 32,000 cells; QUEUES 2 to 8 | 59,569 cells at QUEUES 2 | so-08 | over the estimate; QUEUES at its smallest |
-| Die area | at most 8,962,600 um2 (outline fixed at RTL freeze) | 8,962,599 um2 (2,993.76 um square) | so-08 | met |
-| Die area of release 2.0 | at most 7,618,000 um2 (85% of release 1.0's) | 8,962,599 um2 released; best layout 7,572,623 um2 on a square die, 1 to 4 tracks of global route overflow | gr-03, gr-04, so-09 | missed, in `tb/pending` (`runs/die_goal.rst`) |
-| Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.700 / +0.605 / +0.592 ns (the transmit pins); shift +0.827 / +3.942 / +5.530 ns | so-08 | met |
-| Hold with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.245 / +0.147 / +0.062 ns; shift +0.216 / +0.113 / +0.056 ns | so-08 | met |
-| Recovery and removal | closed | recovery +1.683 ns (slow), removal +0.345 ns (fast, port 3's capture registers) | so-08 | met |
-| RMII receive and transmit against the forwarded references | closed at every corner | receive setup +2.709 ns (slow, +4.562 fast), hold +2.869 ns (fast); transmit setup +0.700 / +0.592 ns, hold +0.482 / +1.341 ns (slow / fast), changes 2.48 ns to 6.41 ns after the reference edge in the PHY's 2 ns to 7 ns | so-08 | met |
-| SPI port budget | closed | MOSI and `spi_cs_n` setup +1.589 ns (typical), MISO hold +2.061 ns (fast) | so-08 | met |
-| Core clock insertion delay | at most 3.5 ns from the pad | 2.529 ns to the latest register | so-08 views, own check | met |
-| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.48%, VSS 0.35% at 94.6 mW | so-08 | met |
-| Supply current density | under 70% of the DC EM limit at 125 C | 24.6% at worst (Metal1, VDD) | so-08 currents, own check | met |
-| Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28; the reference pads on sg13g2_IOPadOut30mA stay within their tables | so-08 | met |
-| Antennas | clean | 0 nets; the command notes that the inputs of the bond pads and of sg13g2_IOPadOut30mA, whose LEF has no gate area, are not checked | so-08 | met |
-| DRC and LVS with seal ring and fill, no waiver | clean | LVS 25 of 25; DRC 3 of 3, no marker counted (1,014 Pad.fR markers inside the pad cells noted by the command) | so-08 | met |
-| Global route overflow | none before detailed routing | 0 in both global routes of the global-route stage and in both of the reference stage | so-08 layout, `make check-route-overflow` | met |
-| Decap | at least 60% of free core row area | 63.1% | so-08 views, own check | met |
-| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.88%, farthest 180 um | so-08 views, own check | met |
-| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,004/4,004/4,004/4,003) | so-08 views, own check | met |
-| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-08 views, own check | met |
-| Four-state run | every bench run on the RTL in four states | 10 of 10 pass | `make bench-4state` in CI at 0821f05 | met |
-| Cells within the locked ceiling | at most 1.5 times the planned cells | 59,541 synthesized cells counted by the size check, 2 of 2 | so-08 | met |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-08, own check | open (tool) |
+| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000, port 0 receive (all eight directions 8.000 on release 2.0's RTL, bench-03) | testbench `+test=workload`, so-11 | met |
+| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through`, so-11 | met |
+| Planned size | about 32,000 cells; QUEUES 2 to 8 | 61,443 cells at QUEUES 2 | so-11 | over the estimate; QUEUES at its smallest |
+| Die area | at most 8,962,600 um2 (outline fixed at RTL freeze) | 8,962,599 um2 (2,993.76 um square), 52.9% of the core at the start | so-11 | met |
+| Die area of release 2.0 and later | at most 7,618,000 um2 (85% of release 1.0's) | 8,962,599 um2; best layout of release 2.0's function 7,572,623 um2 on a square die, 1 to 4 tracks of global route overflow | gr-03, gr-04, so-09 | missed, in `tb/pending` (`runs/die_goal.rst`) |
+| Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.607 / +0.553 / +0.562 ns (the transmit pins); shift +0.979 / +3.971 / +5.527 ns | so-11 | met |
+| Hold with 5% OCV, every mode (slow / typical / fast) | closed | every mode +0.271 / +0.153 / +0.068 ns | so-11 | met |
+| Recovery and removal | closed | recovery +1.350 ns (slow, the SPI arm flag's release), removal +0.281 ns (fast, port 2's capture registers) | so-11 | met |
+| RMII receive and transmit against the forwarded references | closed at every corner | receive setup +2.641 ns (slow, +4.542 fast), hold +2.866 ns (fast); transmit setup +0.607 / +0.562 ns, hold +0.533 / +1.395 ns (slow / fast) | so-11 | met |
+| SPI port budget and first transfer after reset | closed; first SCK rise at least 5 ns after the sixth edge | MOSI setup +1.745 ns (fast), MISO hold +2.218 ns (fast); the arm flag's release within its 5 ns bound with +1.350 ns (slow) | so-11, `make check-spi-release` | met |
+| Core clock insertion delay | at most 3.5 ns from the pad | 2.455 ns to the latest register | so-11 views, own check | met |
+| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.41%, VSS 0.35% at 94.4 mW | so-11 | met |
+| Supply current density | under 70% of the DC EM limit at 125 C | 26.1% at worst (Metal1, VSS) | so-11 currents, own check | met |
+| Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28 | so-11 | met |
+| Antennas | clean | 0 nets; the command notes that the inputs of the bond pads and of sg13g2_IOPadOut30mA, whose LEF has no gate area, are not checked | so-11 | met |
+| DRC and LVS with seal ring and fill, no waiver | clean | LVS 25 of 25; DRC 3 of 3, no marker counted (1,014 Pad.fR markers inside the pad cells noted by the command) | so-11 | met |
+| Global route overflow | none before detailed routing | 0 and 0 in the global-route stage, 1 and 0 in the reference stage; detailed routing starts from the second route at 0 and ends with no violation | so-11 layout, `make check-route-overflow` | missed by 1 track, in `tb/pending` (`runs/gr-05.rst`) |
+| Decap | at least 60% of free core row area | 63.1% | so-11 views, own check | met |
+| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.87%, farthest 183 um | so-11 views, own check | met |
+| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,076 each) | so-11 views, own check | met |
+| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-11 views, own check | met |
+| Four-state run | every bench run on the RTL in four states | 10 of 10 runs of the locked testbench and 9 of 9 of the extra testbench | `make bench-4state`, `make bench-4state-extra` in CI at 5326783 | met |
+| Cells within the locked ceiling | at most 1.5 times the planned cells | 2 of 2 | so-11 | met |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-11, own check | open (tool) |
 
 `doc/signoff.rst` gives every target with its check, figure and state, and
-`doc/pad_list.rst` the pad list, both generated from so-08. Release 2.0 was
-rebuilt from the main line with the same DEF, netlist, database, GDS and
-views (`runs/rebuild-2.0.rst`).
+`doc/pad_list.rst` the pad list, both generated from so-11.
 
 ## Releases
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
-| 2.1 | not cut | so-10 (`runs/so-10.rst`), in progress | change 2 made and partly signed off; its whole sign-off not finished | see "Open" below. Not signed off. |
+| 2.1 | release commit in `runs/release-2.1.rst`; design commit 5326783 | so-11, `make signoff SIGNOFF_ARGS=--record` from a clean clone at 5326783 | SIGNOFF OPEN: 28 passed, none failed; faults 15 of 15; record written; the project's checks pass but the route overflow check | `route_overflow`, 1 track in one global route (`tb/pending`); `routing:top_layer`, a `tool:` row whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
 | 3.0 candidate | adedc8d, not cut | so-09, `make signoff` at 24500d2 | SIGNOFF FAIL: DRC fill density on the smaller die, the die goal row, the record | the global route gate, 1 to 4 tracks over (`runs/gr-04.rst`, `runs/die_goal.rst`). Not signed off. |
 | 2.0 | 750ff69 (see `runs/release-2.0.rst`); design commit 0821f05 | so-08, `make signoff SIGNOFF_ARGS=--record` from a clean checkout at 0821f05 | SIGNOFF OPEN: 27 passed, none failed; record written | `routing:top_layer`, a `tool:` row in `tb/pending`, whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
 | 1.1 | 5ea7a9f (see `runs/release-1.1.rst`); design commit a01ffee | so-07, `make signoff` from a clean checkout at a01ffee | SIGNOFF OPEN for change 1: 30 passed, none failed (release 1.0 in the same run: 29 passed, none failed) | `lippe_irt_eco1:routing:top_layer`, a `tool:` row. Not signed off. |
@@ -66,79 +66,100 @@ The repository carries no tags; each release is named by its commit. To
 build a release, clone its commit, link `build/` outside the checkout and run
 `make signoff` (`make signoff SIGNOFF_ARGS=--record` for a release run that
 writes `runs/signoff.csv`), then `make handoff RUN=NAME` for its hand-off
-views (`make eco1-handoff RUN=NAME` for release 1.1 at 5ea7a9f). On the main
-line `make signoff` rebuilds release 2.0, signs it off, and then makes
-change 2 on its routed database and signs that off (`make signoff-eco2`
-alone once release 2.0 is built; `make eco2-handoff RUN=NAME` for its
-views). The square-die candidate is built with `make signoff` at adedc8d;
-its findings stand in the specification, section "Findings of the
-square-die candidate".
+views (`make eco1-handoff RUN=NAME` for release 1.1 at 5ea7a9f). Change 2 was
+first made in metal on release 2.0's routed database; that patch, stage,
+configuration and checks stay in `eco/` and `signoff/lippe_irt_eco2.toml`,
+outside the build and CI, and run at f40735c (`make eco2`, `make
+signoff-eco2`, `make eco2-handoff RUN=NAME`). The square-die candidate is
+built with `make signoff` at adedc8d; its findings stand in the
+specification, section "Findings of the square-die candidate".
 
-## Release 2.1: counter reads that clear
+## Release 2.1
 
-Release 2.1 is release 2.0 with change 2, made in metal on release 2.0's
-routed database. Bit 3 of `CONTROL`, `READ_CLEAR`, reserved and 0 in release
-2.0, selects clear-on-read for the 20 counters: at 1 a counter read clears
-the counts that it returns and keeps a count of its fetch cycle, and a
-counter write is ignored, so the sum of the reads equals the events counted
-(specification, "Counter reads (release 2.1)"; design review, C1 to C22).
-The patch (`eco/eco2.patch`) applies to a copy of release 2.0's RTL and
-bench, which stay as they are. The stage (`eco/eco2.tcl`) wires six spares of
-three groups on 20 nets, with no cell added or moved: `READ_CLEAR` takes a
-spare register, which is on no scan chain, with its group's multiplexer to
-hold it (`runs/eco2-01.rst`). The change is equivalent to the patched RTL.
+Release 2.1 is release 2.0 with change 2 in its RTL and five functional and
+two sign-off mends, synthesized and laid out anew in release 2.0's outline.
 
-Run so-10, `make signoff SIGNOFF_ARGS=--record` from a clean clone at
-b1207e0, rebuilt release 2.0 with so-08's DEF, netlist and GDS digest and
-signed off release 2.0 and the change side by side. The change's sign-off
-passed its first 21 checks (bench 16 of 16, equivalence, frozen 7 of 7,
-slack 63 of 63, electrical 28 of 28 and the rest) and was then killed when the
-machine ran out of memory; the change's own checks on its views passed
-(scan shift through four chains 4,004/4,004/4,004/4,003, BIST 41,131 cycles,
-changed wires clear of the clock trunks' spacing), and each new bench run
-failed on a faulty copy of the patched RTL. `make signoff` now runs the
-sign-offs one after the other. Started twice more beside the release's
-sign-off, the change's sign-off was killed for want of memory each time, so
-its whole sign-off has not run, and release 2.1 is not cut.
+- Change 2: bit 3 of `CONTROL`, `READ_CLEAR`, selects clear-on-read for the
+  20 counters, so the sum of the reads equals the events counted
+  (specification, "Counter reads (release 2.1)"). It is a scan register like
+  every other.
+- Cut-through frames leave with an even number of dibits from `tx_en`'s rise
+  to the end of the delimiter (30 preamble dibits for the usual 28), also
+  when they start late, with the bytes at the same 14.5-cycle latency.
+- A frame already running when a cut-through window opens is stored and
+  forwarded in the green phase, and the window counts a miss (design review,
+  C22).
+- A time step that passes several cycle starts gives one cycle start and then
+  the grid's starts after the time (specification, "Cycle timer").
+- A held remainder that can no longer fit is discarded under gate rule 4 and
+  counted in `DROPS`, and the port's queues are served again.
+- A full address table replaces the entry whose address has gone longest
+  without a frame (specification, "Forwarding").
+- The hand-off delivers constraints for each mode at each corner
+  (`lippe_irt_MODE_CORNER.sdc`), and `make handoff` times the delivered views
+  against the sign-off's timing of every mode and corner.
+- The first transfer after reset needs its first SCK rise at least 5 ns after
+  the sixth `clk` edge (specification, "Resets"), and the constraints bound
+  the arm flag's release within it.
+
+The locked testbench stays as the lock gives it. Change 2's four runs and one
+run for each functional mend stand in the extra testbench
+(`tb/lippe_irt_extra_tb.sv`); each of those runs fails with its mend taken
+back (`tests/faults/`, `runs/bench-04.rst`).
 
 ## Open
 
-- Release 2.1's whole sign-off (DRC, LVS, gate-level simulation, mutants,
-  IR and the record on the changed views), and its hand-off views.
-- `routing:top_layer` of `lippe_irt` and `lippe_irt_eco2`: `tool:` rows in
-  `tb/pending`. The sign-off command counts the 56 bond pads on TopMetal2
-  as signal shapes above Metal5; `make check-signal-layers` stands in and
-  passes on both layouts.
+- The global route overflow: the reference stage's first route ends 1 track
+  over on one gcell edge of the centre band (`tb/pending`,
+  `runs/gr-05.rst`). Detailed routing starts from its second route at 0 and
+  ends with no violation.
+- `routing:top_layer`, a `tool:` row in `tb/pending`, tried again with the
+  sign-off command 1.6d in so-11: it still counts the 56 bond pads on
+  TopMetal2 as signal shapes above Metal5; `make check-signal-layers` stands
+  in and passes.
 - The die goal of at most 7,618,000 um2: missed, in `tb/pending`, with its
   history in `runs/die_goal.rst`.
-- Weaknesses of release 2.0, unchanged in 2.1: a receive lane stores no
-  express frame while it holds a preemptable frame between fragments; the
-  transmit window has +0.700 ns of setup and +0.482 ns of hold margin at the
-  slow corner; the reset tree to the receive capture registers is about 7 ns
-  deep. A frame in progress when a cut-through window opens made the window's
-  ports send a preamble with no delimiter in the bench of change 2 (design
-  review, C22), not traced.
-- Change 2: `READ_CLEAR` is on no scan chain, so capture patterns must treat
-  it as unknown; the change's four runs are not run in four states; several
-  review rows are covered by derivation only (C6, C8, C9, C11, C14, C19, C20);
-  no run reads a counter at exactly 0xFFFE or 0xFFFF around a count. With
-  `READ_CLEAR` at 0 a read followed by a clear still loses the counts between
-  them, as in release 2.0 (R42).
+- The sign-off command runs the extra testbench only in its coverage and
+  mutant checks, not in its bench check or on the netlists; `make
+  bench-4state-extra` runs it on the RTL in CI, and no gate-level run of it
+  was made.
+- Cut-through, found while the mends were made and not changed: a frame whose
+  delimiter has passed when the port ends its previous frame's gap (17 to 19
+  dibits late) is marked taken and then neither stored nor sent whole; a late
+  start 20 to 25 dibits into the frame leaves with a preamble of 4 to 9
+  dibits; a window that opens on another source before the previous frame has
+  arrived cuts that frame's tail; the locked testbench's PHY model accepts a
+  delimiter at any dibit position; the interface's `START_LEAD` row says that
+  green starts come only at `rmii_phase` 0, and green starts at phase 1 were
+  seen; the remainder's discard is told apart from a head frame's by
+  `cut_pending`, which rests on `ready` staying low until the gap ends, and no
+  assertion checks it.
+- Cycle timer: a grid start within about 1 us after a time step is skipped,
+  a `CYCLE_LEN` below about 90 ns gives one cycle start per microsecond, a
+  load that moves the time back waits for the old next start, and a time
+  within about 1 us of 2^64 would wrap the catch-up.
+- Weaknesses of release 2.0, unchanged: a receive lane stores no express frame
+  while it holds a preemptable frame between fragments; the transmit window
+  has +0.607 ns of setup and +0.533 ns of hold margin at the slow corner; the
+  reset tree to the receive capture registers is about 7 ns deep.
+- Change 2: several review rows are covered by derivation only (C6, C8, C9,
+  C14, C19, C20); no run reads a counter at exactly 0xFFFE or 0xFFFF around a
+  count. With `READ_CLEAR` at 0 a read followed by a clear still loses the
+  counts between them, as in release 2.0 (R42).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two chains side by side: the design description, testbench, coverage and mutants on the RTL, then the testbench in four states; and synthesis, the layout through detailed placement with its floorplan check and its bad inputs, equivalence of the placed netlist with the RTL, early sign-off of the constraints, and the design description and testbench of change 2's patched copy |
-| `make synth`, `make layout`, `make backend` | synthesis, the layout through placement, every stage to release 2.0's final GDS and views |
-| `make eco2` | change 2 on release 2.0's routed database: the patched copy and its synthesis, the metal-only stage, its GDS, views and picture |
-| `make signoff` | all of the above, then the sign-off command on release 2.0 and on change 2, one after the other, the project's own checks on each, and each check and each of change 2's bench runs on its bad input |
-| `make bench-4state` | every testbench run on the RTL in four states |
-| `make handoff RUN=NAME`, `make eco2-handoff RUN=NAME` | the hand-off views of release 2.0 or of change 2 with a manifest |
+| `make ci` | the test command, in two chains side by side: the design description, testbench, coverage and mutants on the RTL, then the locked and the extra testbench in four states; and synthesis, the layout through detailed placement with its floorplan check and its bad inputs, equivalence of the placed netlist with the RTL, and early sign-off of the constraints |
+| `make synth`, `make layout`, `make backend` | synthesis, the layout through placement, every stage to the final GDS and views |
+| `make signoff` | all of the above, then the sign-off command, the project's own checks and each check on its bad input |
+| `make bench-4state`, `make bench-4state-extra` | every run of the locked or the extra testbench on the RTL in four states |
+| `make handoff RUN=NAME` | the hand-off views with a manifest, then their timing at every mode and corner against the sign-off's |
 | `make model` | the 802.3br preemption models (outside CI) |
 
 `.ci/run` installs what the build needs and runs `make ci`; it passed at
-b1207e0 in 15.5 minutes with an empty home folder, 8 passed, 0 failed, with
+5326783 in 11.2 minutes with an empty home folder, 8 passed, 0 failed, with
 the release run beside it. Make `build/` a link to a folder outside the
 checkout before you start, for example under `/var/cache`, since the layout
 stages write large databases there.
@@ -146,9 +167,10 @@ stages write large databases there.
 The project needs the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), the
 OpenROAD-flow-scripts platform for it (`$FLOW_HOME/platforms/ihp-sg13g2`),
 the installed `signoff` command, which is the project's sign-off (only its
-SIGNOFF PASS signs a design off), OpenROAD and KLayout, Verilator, rumur for
-the protocol models, and the synthesis, layout, simulation and equivalence
-tools that `tools/README.rst` names with their versions.
+SIGNOFF PASS signs a design off), OpenROAD with its static timer and KLayout,
+Verilator, rumur for the protocol models, and the synthesis, layout,
+simulation and equivalence tools that `tools/README.rst` names with their
+versions.
 
 ## Documents
 
@@ -157,7 +179,7 @@ tools that `tools/README.rst` names with their versions.
 - `doc/integration.rst`: notes for board and chip integration
 - `doc/design_review.rst`: the review table
 - `doc/signoff.rst`, `doc/pad_list.rst`: the sign-off checklist and the pad list (generated)
-- `tb/README.rst`: the testbench runs and the mutant survivors
-- `DEVELOPERS.md`: the build folder, the locked limits, the order of work and how a change after a release is made
+- `tb/README.rst`: the runs of the locked and the extra testbench, and the mutant survivors
+- `DEVELOPERS.md`: the build folder, the locked limits, the order of work, changes after a release and the extra testbench
 - `runs/README.rst`: the run table and the records of runs that decided something; `runs/die_goal.rst`, the die goal's history
 - `tools/README.rst`: the tools and what each step runs
