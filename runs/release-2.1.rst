@@ -5,7 +5,7 @@ Release 2.1 is release 2.0 with change 2 (counter reads that clear) in its
 RTL and five functional and two sign-off mends, synthesized and laid out anew
 in release 2.0's outline. It is the database of the sign-off run so-11
 (``make signoff SIGNOFF_ARGS=--record`` from a clean clone of design commit
-5326783). The release commit carries this record, the run's figures in
+5326783). The release commit, 8fb1854, carries this record, the run's figures in
 ``runs/signoff.csv``, the generated checklist and pad list, the layout picture
 and the README rows. The repository carries no tags; the release is named by
 its commit.
