@@ -158,9 +158,9 @@ back (`tests/faults/`, `runs/bench-04.rst`).
 | `make handoff RUN=NAME` | the hand-off views with a manifest, then their timing at every mode and corner against the sign-off's |
 | `make model` | the 802.3br preemption models (outside CI) |
 
-`.ci/run` installs what the build needs and runs `make ci`; it passed at
-5326783 in 11.2 minutes with an empty home folder, 8 passed, 0 failed, with
-the release run beside it. Make `build/` a link to a folder outside the
+`.ci/run` installs what the build needs and runs `make ci`; with an empty
+home folder it passed at 5326783 in 11.2 minutes (with the release run beside
+it) and at 1f98ac2 in 11.0 minutes, 8 passed, 0 failed each time. Make `build/` a link to a folder outside the
 checkout before you start, for example under `/var/cache`, since the layout
 stages write large databases there.
 
