@@ -239,7 +239,9 @@ cycles, one each.
      - ``TX_FRAMES[N]``
      - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
      - 0
-     - frames sent on port N (a fragmented frame counts once)
+     - frames sent on port N; a fragmented frame counts once, when its last
+       fragment ends, and a frame whose held remainder is discarded counts in
+       ``DROPS`` and not here
    * - 0x0028 + N
      - ``RX_ERRORS[N]``
      - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
@@ -396,7 +398,8 @@ Timing constants
        two pin changes
    * - ``START_LEAD``
      - 25 ns, from the core edge that starts a frame to the first preamble
-       dibit on the pins; starts are issued only in cycles with
-       ``rmii_phase`` at 0, so the lead never takes its other value (15 ns).
+       dibit on the pins. Planned local starts are issued only in cycles
+       with ``rmii_phase`` at 0; green starts come in either phase, so their
+       lead is 25 or 15 ns.
        It does not apply to cut-through frames, whose preamble follows the
        incoming one.

@@ -129,9 +129,7 @@ back (`tests/faults/`, `runs/bench-04.rst`).
   start 20 to 25 dibits into the frame leaves with a preamble of 4 to 9
   dibits; a window that opens on another source before the previous frame has
   arrived cuts that frame's tail; the locked testbench's PHY model accepts a
-  delimiter at any dibit position; the interface's `START_LEAD` row says that
-  green starts come only at `rmii_phase` 0, and green starts at phase 1 were
-  seen; the remainder's discard is told apart from a head frame's by
+  delimiter at any dibit position; the remainder's discard is told apart from a head frame's by
   `cut_pending`, which rests on `ready` staying low until the gap ends, and no
   assertion checks it.
 - Cycle timer: a grid start within about 1 us after a time step is skipped,
