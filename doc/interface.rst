@@ -260,7 +260,8 @@ cycles, one each.
      - ``SCHED_MISS[N]``
      - R, clears on write at ``READ_CLEAR`` 0 and on read at 1
      - 0
-     - cut-through entries skipped because no frame came in the window
+     - cut-through entries skipped because no frame came in the window, or
+       because the port could not start the frame in time
    * - 0x0034 + N
      - ``RX_STAMP[N]``
      - R

@@ -420,10 +420,22 @@ description).
   late in the window. The outgoing preamble is two dibits longer than the
   incoming one (30 dibits for the usual 28), so the delimiter keeps the
   incoming frame's nibble position counted from ``tx_en``'s rise. A frame
-  that comes while the port still ends the previous frame starts late with a
-  shorter preamble, and its first dibit waits up to one reference period so
-  that the same nibble position holds. A frame whose preamble began before its
-  window opened is stored and forwarded in the green phase. The received frame check sequence is forwarded, not
+  that a window takes keeps its receive port as its source to its last byte,
+  also when the next entry's window opens on another port while it is sent.
+  A frame that comes while the port still ends the previous frame, a
+  forwarded one included, starts late with a shorter preamble, and its first
+  dibit waits up to one reference period so that the same nibble position
+  holds. Its window stays open until it starts. A late start is made at most
+  52 core cycles after the receive lane detects the preamble, which leaves a
+  frame with the usual 28-dibit preamble one preamble nibble (two dibits)
+  ahead of its delimiter, so that a 100BASE-X PHY, which sends /J/K/ in place
+  of a burst's first two nibbles, keeps the delimiter. With ``LINE_DELAY`` 0
+  a frame whose first preamble dibit comes up to about 660 ns before the end
+  of the port's gap is sent so. A frame that the port cannot start by then,
+  or whose delimiter comes first, is stored and forwarded in the green phase,
+  and its window closes and counts in ``SCHED_MISS``. A frame whose preamble
+  began before its window opened is also stored and forwarded in the green
+  phase. The received frame check sequence is forwarded, not
   generated again, so a frame corrupted on the cable stays corrupted. The
   FrameID is the two bytes after EtherType 0x8892, behind a VLAN tag if there
   is one. A frame with another EtherType has no FrameID and counts as a
@@ -776,7 +788,8 @@ preamble and the gap. ``SCHED_MISS`` does not depend on the partner.
   (65,534 - 261) x 1.057 us less 100 ppm is 68.96 ms, so the interval is
   68.9 ms.
 - ``SCHED_MISS``. A miss is a cut-through entry whose window closes without a
-  frame. A port's list has at most 256 entries per isochronous cycle, and the
+  frame, or with a frame that the port could not start in time (section
+  "Red phase"). A port's list has at most 256 entries per isochronous cycle, and the
   engine takes at least 8 core cycles for each entry (one to issue its read,
   two for the SRAM and its output register, one each for the entry register,
   the time register and the compare, one to open the window and one to close

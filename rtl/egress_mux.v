@@ -46,6 +46,7 @@ module egress_mux #(
   input  wire [1:0]            sched_source,
   input  wire [15:0]           sched_frame_id,
   output reg                   ct_taken,
+  output wire                  ct_hold,
   output reg                   port_busy,
 
   input  wire [3:0]            ct_carrier,
@@ -91,6 +92,11 @@ module egress_mux #(
   localparam [23:0] STEP_NS  = 24'd5120;
   localparam [23:0] FIXED_NS = 24'd1920;
 
+  // Last core cycle after the carrier rise for a late through start
+  // A late start at cycle 4k after the rise sends 28 - 2k preamble dibits ahead of the delimiter of a frame with
+  // the usual 28, so the last start that still leaves one preamble nibble is at cycle 52.
+  localparam [5:0] LATE_LIMIT = 6'd52;
+
   integer i;
 
   reg [2:0] state;
@@ -114,7 +120,8 @@ module egress_mux #(
   reg        id_seen;
   reg [10:0] through_count;
   reg        take_pending;
-  reg [1:0]  nibble_count;
+  reg [5:0]  rise_age;
+  reg [1:0]  through_source;
 
   // Take the carrier rise of each receive port ahead of the source select
   // A rise taken behind the select would read a source change as a rise when a window opens on a port whose
@@ -129,7 +136,12 @@ module egress_mux #(
       carrier_last <= ct_carrier;
   end
 
+  // Select the tap of the frame in flight, else the window's source
+  // The schedule opens the next window while a through frame still runs, so the frame keeps its own source.
+  wire [1:0] tap_source = (state == M_THROUGH) ? through_source : sched_source;
+
   // Centre crossing register for the cut-through tap, with the checks against the entry
+  reg        s1_open;
   reg        s1_rise;
   reg        s1_sfd;
   reg        s1_valid;
@@ -142,6 +154,7 @@ module egress_mux #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      s1_open           <= 1'b0;
       s1_rise           <= 1'b0;
       s1_sfd            <= 1'b0;
       s1_valid          <= 1'b0;
@@ -153,30 +166,31 @@ module egress_mux #(
       s1_id_wrong       <= 1'b0;
 
     end else begin
+      s1_open           <= sched_ct_open;
       s1_rise           <= port_rise[sched_source];
-      s1_sfd            <= ct_sfd[sched_source];
-      s1_valid          <= ct_valid[sched_source];
-      s1_data           <= ct_data[8*sched_source +: 8];
-      s1_eof            <= ct_eof[sched_source];
-      s1_bad            <= ct_bad[sched_source];
-      s1_error          <= ct_error[sched_source];
-      s1_frame_id_valid <= ct_frame_id_valid[sched_source];
-      s1_id_wrong       <= ct_frame_id[16*sched_source +: 16] != expect_id;
+      s1_sfd            <= ct_sfd[tap_source];
+      s1_valid          <= ct_valid[tap_source];
+      s1_data           <= ct_data[8*tap_source +: 8];
+      s1_eof            <= ct_eof[tap_source];
+      s1_bad            <= ct_bad[tap_source];
+      s1_error          <= ct_error[tap_source];
+      s1_frame_id_valid <= ct_frame_id_valid[tap_source];
+      s1_id_wrong       <= ct_frame_id[16*tap_source +: 16] != expect_id;
 
     end
   end
 
-  wire carrier_rise = s1_rise;
+  // Take a rise only in a window that was already open when it was sampled
+  // The source changes when a window opens, so a rise sampled in that cycle belongs to the last entry's port.
+  wire window_rise = s1_rise && s1_open && sched_ct_open;
 
-  // Count core cycles from the source's carrier rise, four to a nibble
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      nibble_count <= 2'd0;
-    else if (carrier_rise)
-      nibble_count <= 2'd1;
-    else
-      nibble_count <= nibble_count + 2'd1;
-  end
+  // Start a through frame at its rise, or late at the rise's nibble position while a preamble nibble can still
+  // lead its delimiter
+  wire late_ready = take_pending && sched_ct_open && !s1_sfd && rise_age[1:0] == 2'd0 && rise_age <= LATE_LIMIT;
+  wire through_go = (state == M_IDLE) && !tx_busy && !local_pending && !sched_local_start && (window_rise || late_ready);
+
+  // Keep the window of a held frame open
+  assign ct_hold = take_pending;
 
   // Frame being read
   reg        local_frame;
@@ -308,6 +322,8 @@ module egress_mux #(
       id_seen       <= 1'b0;
       through_count <= 11'd0;
       take_pending  <= 1'b0;
+      rise_age      <= 6'd63;
+      through_source <= 2'd0;
       local_pending <= 1'b0;
       local_length  <= 11'd0;
       local_cell    <= 8'd0;
@@ -343,21 +359,21 @@ module egress_mux #(
         settle <= settle - 3'd1;
       ready <= (((state == M_IDLE) && (settle == 3'd0) && !tx_busy && !grant)
                 || ((state == M_DRAIN) && (tx_done || done_seen) && !rel_req))
-               && !local_pending && !take_pending && !sched_local_start && !(sched_ct_open && carrier_rise);
+               && !local_pending && !take_pending && !sched_local_start && !window_rise;
 
-      // Take a frame that starts in the window while the port still ends the last one
-      // The transmit lane then starts late and shortens its preamble, which keeps the
-      // delimiter and the bytes at the fixed latency. Past the delimiter it is too late.
-      // The late command waits for the nibble position of a prompt one, so that the
-      // outgoing delimiter stays on the nibble grid.
-      if (sched_ct_open && carrier_rise && !(state == M_IDLE && !tx_busy) && !take_pending
-          && (state != M_THROUGH)) begin
-        take_pending  <= 1'b1;
-        ct_taken      <= 1'b1;
-        expect_id     <= sched_frame_id;
-        expect_length <= sched_length;
+      // Hold a frame that rises in its window while the port is busy
+      // The transmit lane then starts late and shortens its preamble, which keeps the delimiter and the bytes
+      // at the fixed latency.
+      if (window_rise && !take_pending && !through_go) begin
+        take_pending <= 1'b1;
+        rise_age     <= 6'd1;
+      end else if (rise_age != 6'd63) begin
+        rise_age     <= rise_age + 6'd1;
       end
-      if (take_pending && s1_sfd)
+
+      // Give up a held frame that can no longer lead its delimiter by a preamble nibble
+      // The store lane then keeps it for the green phase, and its window closes as a miss.
+      if (take_pending && !through_go && (s1_sfd || !sched_ct_open || rise_age > LATE_LIMIT))
         take_pending <= 1'b0;
 
       // Fetch the next half word in the port's own slot
@@ -462,9 +478,8 @@ module egress_mux #(
             fetch_byte    <= 11'd0;
             fetch_cell    <= {sched_bank, sched_cell};
             fetch_cell_ok <= 1'b1;
-          end else if (((sched_ct_open && carrier_rise) || (take_pending && !s1_sfd && nibble_count == 2'd0))
-                       && !tx_busy) begin
-            // Forward the frame now starting on the source lane
+          end else if (through_go) begin
+            // Forward the frame of the window's source, which stays its source to the end
             state         <= M_THROUGH;
             port_busy     <= 1'b1;
             tx_start      <= 1'b1;
@@ -474,11 +489,10 @@ module egress_mux #(
             id_seen       <= 1'b0;
             through_count <= 11'd0;
             take_pending  <= 1'b0;
-            if (!take_pending) begin
-              ct_taken      <= 1'b1;
-              expect_id     <= sched_frame_id;
-              expect_length <= sched_length;
-            end
+            ct_taken      <= 1'b1;
+            through_source <= sched_source;
+            expect_id     <= sched_frame_id;
+            expect_length <= sched_length;
           end else if (grant) begin
             case (grant_kind)
               KIND_DISCARD: begin

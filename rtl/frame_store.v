@@ -67,6 +67,7 @@ module frame_store #(
   input  wire [7:0]    sched_source,
   input  wire [63:0]   sched_frame_id,
   output wire [3:0]    ct_taken,
+  output wire [3:0]    ct_hold,
   output wire [3:0]    port_busy,
 
   output wire [3:0]    tx_start,
@@ -431,6 +432,7 @@ module frame_store #(
         .sched_source      (sched_source[2*p +: 2]),
         .sched_frame_id    (sched_frame_id[16*p +: 16]),
         .ct_taken          (ct_taken[p]),
+        .ct_hold           (ct_hold[p]),
         .port_busy         (port_busy[p]),
         .ct_carrier        (ct_carrier),
         .ct_sfd            (ct_sfd),

@@ -195,6 +195,7 @@ module irt_core #(
   wire [7:0]  sched_source;
   wire [63:0] sched_frame_id;
   wire [3:0]  ct_taken;
+  wire [3:0]  ct_hold;
   wire [3:0]  port_busy;
 
   // Address lookups
@@ -717,6 +718,7 @@ module irt_core #(
     .host_rdata    (sched_rdata0),
     .port_busy     (port_busy[1:0]),
     .ct_taken      (ct_taken[1:0]),
+    .ct_hold       (ct_hold[1:0]),
     .local_start   (sched_local_start[1:0]),
     .ct_open       (sched_ct_open[1:0]),
     .miss          (ev_sched_miss[1:0]),
@@ -800,6 +802,7 @@ module irt_core #(
     .host_rdata    (sched_rdata1),
     .port_busy     (port_busy[3:2]),
     .ct_taken      (ct_taken[3:2]),
+    .ct_hold       (ct_hold[3:2]),
     .local_start   (sched_local_start[3:2]),
     .ct_open       (sched_ct_open[3:2]),
     .miss          (ev_sched_miss[3:2]),
@@ -915,6 +918,7 @@ module irt_core #(
     .sched_source      (sched_source),
     .sched_frame_id    (sched_frame_id),
     .ct_taken          (ct_taken),
+    .ct_hold           (ct_hold),
     .port_busy         (port_busy),
     .tx_start          (tx_start),
     .tx_kind           (tx_kind),

@@ -19,6 +19,7 @@ module schedule_port #(
   input  wire [63:0] read_data,
   input  wire        port_busy,
   input  wire        ct_taken,
+  input  wire        ct_hold,
   output reg         local_start,
   output reg         ct_open,
   output reg  [10:0] frame_length,
@@ -50,6 +51,7 @@ module schedule_port #(
   reg        start_reached;
   reg        open_reached;
   reg        close_passed;
+  reg        hold_last;
 
   // Keep entry 0 fetched between lists, so the first entry is ready at the
   // cycle start instead of a read round trip later.
@@ -162,8 +164,10 @@ module schedule_port #(
   wire local_go = ready & entry_in_use & is_local & start_reached & ~port_busy & ~phase;
 
   // Open, close and skip
+  // A window stays open while the egress select holds a frame that rose in it, and closes as a miss when the
+  // select gives that frame up.
   wire window_opens = ready & entry_in_use & is_through & ~ct_open & open_reached;
-  wire window_expires = ct_open & ~ct_taken & close_passed;
+  wire window_expires = ct_open & ~ct_taken & ~ct_hold & (close_passed | hold_last);
   wire window_done = ct_open & ct_taken;
   wire skip = ready & entry_in_use & entry_source[2] & ~is_local;
   wire list_end = ready & ~entry_in_use;
@@ -211,6 +215,7 @@ module schedule_port #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       local_start <= 1'b0;
+      hold_last <= 1'b0;
       ct_open <= 1'b0;
       miss <= 1'b0;
       frame_length <= 11'd0;
@@ -220,6 +225,7 @@ module schedule_port #(
       ct_frame_id <= 16'd0;
     end else begin
       local_start <= local_go & ~cycle_start;
+      hold_last <= ct_hold;
       miss <= (window_expires | (cycle_start & ct_open & ~ct_taken));
       if (cycle_start | ~sched_en | window_done | window_expires)
         ct_open <= 1'b0;

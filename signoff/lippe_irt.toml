@@ -19,13 +19,14 @@ gds = "$layout/final.gds"
 figure = "die_area_um2"
 max = 7618000
 
-# Runs of the testbench beside the locked one: counter reads that clear, cut-through preambles and windows, time steps,
-# held remainders and the full address table
+# Runs of the testbench beside the locked one: counter reads that clear, cut-through preambles and windows, late starts,
+# back-to-back windows, time steps, held remainders and the full address table
 [[extra_bench]]
 top = "lippe_irt_extra_tb"
 files = ["tb/irt_frame_pkg.sv", "tb/irt_model.sv", "tb/rmii_phy.sv", "tb/spi_host.sv", "tb/lippe_irt_extra_tb.sv"]
 plusargs = ["+test=read_clear_mode", "+test=read_clear_sum", "+test=read_clear_race", "+test=counter_top", "+test=ct_preamble",
-            "+test=ct_window_open", "+test=time_step", "+test=held_remainder", "+test=table_oldest"]
+            "+test=ct_window_open", "+test=time_step", "+test=held_remainder", "+test=table_oldest", "+test=ct_late_start",
+            "+test=ct_source_held"]
 
 # Each mend taken back, and change 2's counter clear with one fault in it, must fail its run of the extra bench
 # The sign-off command runs the extra bench only in its coverage and mutant checks, so the run is the project's
@@ -54,6 +55,24 @@ name = "start_burst"
 patch = "tests/faults/start_burst.patch"
 command = "make bench-4state-extra EXTRA_BENCH_RUNS=+test=time_step"
 says = "failed: test=time_step"
+
+[[fault]]
+name = "late_start_unbounded"
+patch = "tests/faults/late_start_unbounded.patch"
+command = "make bench-4state-extra EXTRA_BENCH_RUNS=+test=ct_late_start"
+says = "failed: test=ct_late_start"
+
+[[fault]]
+name = "taken_at_rise"
+patch = "tests/faults/taken_at_rise.patch"
+command = "make bench-4state-extra EXTRA_BENCH_RUNS=+test=ct_late_start"
+says = "failed: test=ct_late_start"
+
+[[fault]]
+name = "source_follows_window"
+patch = "tests/faults/source_follows_window.patch"
+command = "make bench-4state-extra EXTRA_BENCH_RUNS=+test=ct_source_held"
+says = "failed: test=ct_source_held"
 
 [[fault]]
 name = "newest_replaced"

@@ -1509,6 +1509,372 @@ module lippe_irt_extra_tb;
     end
   endtask
 
+  // Pin times of the last tx_en rise of each port and of the last end of a red phase
+  realtime tx_rise[4] = '{-1.0, -1.0, -1.0, -1.0};
+  realtime tx_rises[4][$];
+  realtime red_fall = -1.0;
+
+  function automatic void note_rise(int port);
+    tx_rise[port] = $realtime;
+    tx_rises[port].push_back($realtime);
+  endfunction
+
+  always @(posedge p0_tx_en) note_rise(0);
+  always @(posedge p1_tx_en) note_rise(1);
+  always @(posedge p2_tx_en) note_rise(2);
+  always @(posedge p3_tx_en) note_rise(3);
+
+  always @(negedge sync_red)
+    red_fall = $realtime;
+
+  function automatic realtime board_delay_of(int port);
+    case (port)
+      0: return phy0.board_delay;
+      1: return phy1.board_delay;
+      2: return phy2.board_delay;
+      default: return phy3.board_delay;
+    endcase
+  endfunction
+
+  // Latency of the delimiter's closing 11 on any pair of ports, reference edge to edge, taken as in check_through
+  function automatic realtime through_latency(rx_job job, line_frame frame);
+    int sfd_index = 0;
+    realtime launched;
+    realtime sampled;
+    while (job.wire_bytes[sfd_index] != SFD)
+      sfd_index++;
+    launched = job.start_time - board_delay_of(job.port) + 20.0 * (4 * sfd_index + 3);
+    sampled = frame.start + 20.0 * (frame.delimiter_end - 1);
+    return sampled - 20.0 - launched;
+  endfunction
+
+  // Judge a cut-through frame by the rules of check_through, with a preamble nibble at least ahead of the delimiter
+  function automatic void judge_through(string what, rx_job job, line_frame frame);
+    realtime latency = through_latency(job, frame);
+    if (frame.delimiter_end % 2 != 0)
+      model.fail($sformatf("%s, port %0d sends %0d dibits from tx_en to the end of the delimiter, an odd count", what, frame.port,
+                           frame.delimiter_end));
+    if (frame.delimiter_end < 6)
+      model.fail($sformatf("%s, port %0d sends %0d dibits from tx_en to the end of the delimiter, no preamble nibble ahead of it",
+                           what, frame.port, frame.delimiter_end));
+    if (latency < CT_EDGE_NS - 1.0 || latency > CT_EDGE_NS + 1.0)
+      model.fail($sformatf("%s, the delimiter leaves port %0d %.1f ns after it arrived, reference edge to edge, expected %.0f", what,
+                           frame.port, latency, CT_EDGE_NS));
+  endfunction
+
+  typedef line_frame line_list_t[$];
+
+  // Transmissions of a port that start in a time range
+  function automatic line_list_t line_range(int port, realtime from, realtime to);
+    line_list_t found;
+    for (int i = 0; i < line_seen[port].size(); i++)
+      if (line_seen[port][i].start >= from && line_seen[port][i].start < to)
+        found.push_back(line_seen[port][i]);
+    return found;
+  endfunction
+
+  // Pin time of a transmission's tx_en rise, in the reference period before the rise that samples its first dibit
+  function automatic realtime line_rise(line_frame frame);
+    realtime rise = frame.start - 20.0;
+    for (int i = 0; i < tx_rises[frame.port].size(); i++)
+      if (tx_rises[frame.port][i] > frame.start - 20.0 && tx_rises[frame.port][i] <= frame.start)
+        rise = tx_rises[frame.port][i];
+    return rise;
+  endfunction
+
+  // Count the bytes of a transmission that agree with a frame from its first byte
+  function automatic int line_agree(line_frame frame, byte_queue_t bytes);
+    int count = 0;
+    while (count < frame.bytes.size() && count < bytes.size() && frame.bytes[count] == bytes[count])
+      count++;
+    return count;
+  endfunction
+
+  function automatic string line_text(line_frame frame);
+    if (frame.delimiter_end > frame.dibits)
+      return $sformatf("%0d dibits from %0t, %0d of them 01, no delimiter", frame.dibits, frame.start, frame.delimiter_at);
+    return $sformatf("%0d dibits from %0t, delimiter 0x%02x ending at dibit %0d, %0d bytes after it", frame.dibits, frame.start,
+                     frame.delimiter, frame.delimiter_end, frame.bytes.size());
+  endfunction
+
+  // Fail on every transmission of the other ports in a time range
+  function automatic void line_quiet(string what, int busy, realtime from, realtime to);
+    for (int p = 0; p < 4; p++)
+      if (p != busy) begin
+        line_list_t sent = line_range(p, from, to);
+        foreach (sent[i])
+          model.fail($sformatf("%s, port %0d sent a transmission that nothing asked for (%s)", what, p, line_text(sent[i])));
+      end
+  endfunction
+
+  // A cut-through frame that arrives while its port ends a local frame, from 300 ns after the gap's end to 900 ns before it.
+  // The last point, 1,500 ns before it, starts the preamble before the window opens, so the frame is stored on every release.
+  localparam int LATE_CYCLE = 30000;
+  localparam int LATE_RED = 20000;
+  localparam int LATE_LOCAL = 2000;
+  localparam int LATE_WIRE = (64 + 8 + 12) * BYTE_NS;
+  localparam int LATE_SEND = LATE_LOCAL + LATE_WIRE;
+  localparam logic [15:0] LATE_FRAME_ID = 16'h8500;
+
+  task automatic test_ct_late_start();
+    int offsets[19] = '{-300, 0, 300, 500, 560, 580, 600, 620, 640, 660, 680, 700, 720, 740, 760, 780, 800, 900, 1500};
+    int source = 0;
+    int egress = 1;
+    int ports[2] = '{0, 1};
+    logic [31:0] ports_on = 32'h0000_0030;  // port_en of ports 0 and 1
+    byte_queue_t local_frame;
+    logic [31:0] misses_before;
+    logic [31:0] misses;
+    logic [31:0] drops_before[2];
+    logic [31:0] data;
+    int red_count = 0;
+    int green_count = 0;
+    step("ct_late_start", "a frame that arrives while port 1 ends a local frame leaves late with a preamble nibble, or is stored");
+    watchdog_us = $realtime / 1000.0 + 1000.0;
+    host_bring_up(LATE_CYCLE, LATE_RED, 1);
+    model.enabled = 0;
+    local_frame = make_frame(station(2), station(egress), -1, ETHERTYPE_TEST, serial++, 64);
+    write_cells(0, 63, local_frame[0:59]);
+    host_entry(egress, 0, LATE_LOCAL, 0, 64, 4, 0, 63, 0);
+    host_entry(egress, 1, LATE_SEND, LATE_FRAME_ID, 64, source, 0, 0, 1);
+
+    // Learn port 1's station with the timer stopped, so that a stored frame has its port
+    host_write(A_CONTROL, 32'h0000_0001 | ports_on);
+    line_watch();
+    send(make_job(egress, 48'hFFFF_FFFF_FFFF, -1, 64));
+    wait_delivered(30000.0);
+    #(10000.0);
+    foreach (ports[k])
+      host_read(A_COUNTERS + 16'(4 * DROPS + ports[k]), drops_before[k]);
+    write_control(32'h0000_0007 | ports_on);
+
+    // Take the miss count in a cycle without a frame
+    wait_cycle_start();
+    wait_until($realtime + LATE_RED + 2000.0);
+    host_read(A_COUNTERS + 16'(4 * SCHED_MISS + egress), misses_before);
+    line_watch();
+    wait_cycle_start();
+
+    step("sweep", $sformatf("%0d cycles, the frame's first preamble dibit x ns before port 1's gap ends at %0d ns", $size(offsets),
+                            LATE_SEND));
+    $display("  x (ns)  left in   dibits to delimiter end  latency (ns)  misses");
+    foreach (offsets[i]) begin
+      realtime start = $realtime;
+      realtime gap_end;
+      realtime x;
+      rx_job job;
+      line_list_t sent;
+      line_frame carried[$];
+      int locals = 0;
+      int missed;
+      string what;
+
+      // Place the frame from the local frame's tx_en rise, so that x holds at the pins
+      while (tx_rise[egress] < start && $realtime < start + LATE_LOCAL + 1000.0)
+        @(posedge clk);
+      if (tx_rise[egress] < start) begin
+        model.fail($sformatf("ct_late_start: port %0d sent no local frame by %0d ns into the cycle", egress, LATE_LOCAL + 1000));
+        gap_end = start + LATE_SEND;
+      end else
+        gap_end = tx_rise[egress] + LATE_WIRE;
+      job = make_ct_job(source, egress, LATE_FRAME_ID, 64, gap_end - offsets[i] - 10.0);
+      send(job);
+      wait_until(start + LATE_RED + 2000.0);
+      host_read(A_COUNTERS + 16'(4 * SCHED_MISS + egress), misses);
+      wait_cycle_start();
+
+      // Sort the cycle's transmissions on port 1
+      x = gap_end - job.start_time;
+      what = $sformatf("ct_late_start: x = %.0f ns", x);
+      missed = $isunknown(misses) || $isunknown(misses_before) ? -1 : int'(misses) - int'(misses_before);
+      misses_before = misses;
+      sent = line_range(egress, start, $realtime);
+      foreach (sent[k])
+        if (sent[k].delimiter != SFD)
+          model.fail($sformatf("%s, port %0d sent a burst without a delimiter (%s)", what, egress, line_text(sent[k])));
+        else if (sent[k].bytes == local_frame)
+          locals++;
+        else if (sent[k].bytes == job.data)
+          carried.push_back(sent[k]);
+        else
+          model.fail($sformatf("%s, port %0d sent an unexpected frame (%s, the first %0d bytes as the frame from port %0d)", what,
+                               egress, line_text(sent[k]), line_agree(sent[k], job.data), source));
+      if (locals != 1)
+        model.fail($sformatf("%s, port %0d sent its local frame %0d times in the cycle", what, egress, locals));
+      line_quiet(what, egress, start, $realtime);
+
+      // Judge the frame: cut through in the red phase, or stored and sent in the green phase with one miss
+      if (red_fall < start) begin
+        model.fail($sformatf("%s, no end of the red phase seen in the cycle", what));
+        $display("  %6.0f  -", x);
+      end else if (carried.size() == 0) begin
+        model.fail($sformatf("%s, the frame from port %0d did not reach port %0d whole, in neither phase (SCHED_MISS[%0d] +%0d)", what,
+                             source, egress, egress, missed));
+        $display("  %6.0f  lost      -                        -             %0d", x, missed);
+      end else if (carried.size() > 1) begin
+        model.fail($sformatf("%s, the frame from port %0d reached port %0d %0d times", what, source, egress, carried.size()));
+        $display("  %6.0f  %0d times   -                        -             %0d", x, carried.size(), missed);
+      end else if (carried[0].start < red_fall) begin
+        red_count++;
+        $display("  %6.0f  red       %2d                       %5.1f         %0d", x, carried[0].delimiter_end,
+                 through_latency(job, carried[0]), missed);
+        judge_through(what, job, carried[0]);
+        if (missed != 0)
+          model.fail($sformatf("%s, the window took the frame in the red phase, but SCHED_MISS[%0d] rose by %0d", what, egress, missed));
+      end else begin
+        green_count++;
+        $display("  %6.0f  green     %2d                       stored        %0d", x, carried[0].delimiter_end, missed);
+        if (missed != 1)
+          model.fail($sformatf("%s, the frame left port %0d in the green phase, but SCHED_MISS[%0d] rose by %0d, expected 1", what,
+                               egress, egress, missed));
+      end
+    end
+
+    // A frame that can no longer start is stored, not dropped
+    foreach (ports[k]) begin
+      host_read(A_COUNTERS + 16'(4 * DROPS + ports[k]), data);
+      if (data !== drops_before[k])
+        model.fail($sformatf("ct_late_start: DROPS[%0d] reads %0d after the sweep, %0d before it", ports[k], data, drops_before[k]));
+    end
+    $display("  %0d frames cut through in the red phase, %0d stored and sent in the green phase", red_count, green_count);
+  endtask
+
+  // Two cut-through entries back to back on port 3, the first frame late in its window
+  localparam int HELD_CYCLE = 80000;
+  localparam int HELD_RED = 40000;
+  localparam int HELD_FIRST_SEND = 10000;
+  localparam int HELD_FIRST_LATE = 210;
+  localparam int HELD_SECOND_LENGTH = 113;
+  localparam logic [15:0] HELD_FIRST_ID = 16'h7101;
+  localparam logic [15:0] HELD_SECOND_ID = 16'h7102;
+
+  // Plan the second entry one frame and gap after the first, plus 230 ns
+  function automatic int held_second_send(int first_length);
+    return HELD_FIRST_SEND + (first_length + 8 + 12) * BYTE_NS + 230;
+  endfunction
+
+  task automatic held_schedule(int window, int first_length);
+    host_write(A_CT_WINDOW, window);
+    host_entry(3, 0, HELD_FIRST_SEND, HELD_FIRST_ID, first_length, 0, 0, 0, 0);
+    host_entry(3, 1, held_second_send(first_length), HELD_SECOND_ID, HELD_SECOND_LENGTH, 1, 0, 0, 1);
+  endtask
+
+  task automatic test_ct_source_held();
+    int windows[4] = '{1000, 1000, 3200, 3200};
+    int first_lengths[4] = '{203, 203, 160, 160};
+    int second_early[4] = '{0, 300, 0, 300};
+    logic [31:0] misses_before;
+    logic [31:0] misses;
+    step("ct_source_held", "a window that opens while port 3 still forwards the previous entry's frame leaves that frame whole");
+    watchdog_us = $realtime / 1000.0 + 800.0;
+    host_bring_up(HELD_CYCLE, HELD_RED, 0);
+    model.enabled = 0;
+    host_write(A_CONTROL, 32'h0000_00F1);
+    line_watch();
+    learn_stations();
+    #(10000.0);
+    held_schedule(windows[0], first_lengths[0]);
+    write_control(SWITCH_ON);
+
+    // Take the miss count in a cycle without a frame
+    wait_cycle_start();
+    wait_until($realtime + HELD_RED + 1000.0);
+    host_read(A_COUNTERS + 16'(4 * SCHED_MISS + 3), misses_before);
+    line_watch();
+    wait_cycle_start();
+
+    foreach (windows[c]) begin
+      realtime start = $realtime;
+      int second_send = held_second_send(first_lengths[c]);
+      rx_job jobs[2];
+      line_frame exact[2];
+      line_frame nearest[2];
+      int agree[2];
+      line_list_t sent;
+      int missed;
+      string what = $sformatf("ct_source_held: case %0d", c);
+
+      // Send the first frame 210 ns after its planned time and the second at or before its own
+      step($sformatf("case %0d", c), $sformatf("CT_WINDOW %0d, %0d bytes from port 0 at %0d ns, %0d bytes from port 1 at %0d ns",
+                                              windows[c], first_lengths[c], HELD_FIRST_SEND + HELD_FIRST_LATE, HELD_SECOND_LENGTH,
+                                              second_send - second_early[c]));
+      jobs[0] = make_ct_job(0, 3, HELD_FIRST_ID, first_lengths[c], start + HELD_FIRST_SEND + HELD_FIRST_LATE);
+      jobs[1] = make_ct_job(1, 3, HELD_SECOND_ID, HELD_SECOND_LENGTH, start + second_send - second_early[c]);
+      foreach (jobs[k])
+        send(jobs[k]);
+      wait_until(start + HELD_RED + 1000.0);
+      host_read(A_COUNTERS + 16'(4 * SCHED_MISS + 3), misses);
+      if (c + 1 < $size(windows) && (windows[c + 1] != windows[c] || first_lengths[c + 1] != first_lengths[c]))
+        held_schedule(windows[c + 1], first_lengths[c + 1]);
+      wait_cycle_start();
+
+      // Sort the cycle's transmissions on port 3 by the frame whose bytes they start with
+      missed = $isunknown(misses) || $isunknown(misses_before) ? -1 : int'(misses) - int'(misses_before);
+      misses_before = misses;
+      sent = line_range(3, start, $realtime);
+      foreach (agree[k])
+        agree[k] = -1;
+      foreach (sent[i]) begin
+        bit known = 0;
+        if (sent[i].delimiter != SFD)
+          model.fail($sformatf("%s, port 3 sent a burst without a delimiter (%s)", what, line_text(sent[i])));
+        foreach (jobs[k])
+          if (sent[i].delimiter == SFD && line_agree(sent[i], jobs[k].data) >= 22) begin
+            known = 1;
+            if (sent[i].bytes == jobs[k].data && exact[k] == null)
+              exact[k] = sent[i];
+            else if (sent[i].bytes == jobs[k].data)
+              model.fail($sformatf("%s, the frame from port %0d left port 3 twice", what, jobs[k].port));
+            else if (line_agree(sent[i], jobs[k].data) > agree[k]) begin
+              nearest[k] = sent[i];
+              agree[k] = line_agree(sent[i], jobs[k].data);
+            end
+          end
+        if (!known && sent[i].delimiter == SFD)
+          model.fail($sformatf("%s, port 3 sent an unexpected frame (%s)", what, line_text(sent[i])));
+      end
+      line_quiet(what, 3, start, $realtime);
+
+      // Place the second frame's arrival against the end of the gap behind the whole first frame, from its tx_en rise
+      begin
+        line_frame first_sent = exact[0] != null ? exact[0] : nearest[0];
+        if (first_sent != null)
+          $display("  frame 0x%04x arrived %.0f ns before port 3's gap behind the whole frame 0x%04x ends", HELD_SECOND_ID,
+                   line_rise(first_sent) + 20.0 * (first_sent.delimiter_end + 4 * jobs[0].data.size()) + GAP_BYTES * BYTE_NS -
+                   jobs[1].start_time, HELD_FIRST_ID);
+      end
+
+      // Judge both frames: whole, in the red phase, at the fixed latency
+      if (red_fall < start)
+        model.fail($sformatf("%s, no end of the red phase seen in the cycle", what));
+      foreach (jobs[k]) begin
+        string frame_what = $sformatf("%s, the %0d-byte frame from port %0d", what, jobs[k].data.size(), jobs[k].port);
+        if (exact[k] != null) begin
+          $display("  frame 0x%04x: %0d of %0d bytes, good FCS, %0d dibits to the end of the delimiter, latency %.1f ns", k == 0 ?
+                   HELD_FIRST_ID : HELD_SECOND_ID, exact[k].bytes.size(), jobs[k].data.size(), exact[k].delimiter_end,
+                   through_latency(jobs[k], exact[k]));
+          judge_through(frame_what, jobs[k], exact[k]);
+          if (exact[k].start >= red_fall)
+            model.fail($sformatf("%s left port 3 in the green phase", frame_what));
+        end else if (nearest[k] != null) begin
+          string check_sequence = "bad";
+          if (fcs_ok(nearest[k].bytes))
+            check_sequence = "good";
+          $display("  frame 0x%04x: %0d bytes sent, the first %0d of the %0d as received, FCS %s, %0d dibits to the end of the delimiter, latency %.1f ns",
+                   k == 0 ? HELD_FIRST_ID : HELD_SECOND_ID, nearest[k].bytes.size(), agree[k], jobs[k].data.size(), check_sequence,
+                   nearest[k].delimiter_end, through_latency(jobs[k], nearest[k]));
+          model.fail($sformatf("%s left port 3 cut: %0d bytes sent, the first %0d as received, FCS %s", frame_what,
+                               nearest[k].bytes.size(), agree[k], check_sequence));
+        end else begin
+          $display("  frame 0x%04x: not sent", k == 0 ? HELD_FIRST_ID : HELD_SECOND_ID);
+          model.fail($sformatf("%s did not leave port 3", frame_what));
+        end
+      end
+      if (missed != 0)
+        model.fail($sformatf("%s, SCHED_MISS[3] rose by %0d in the cycle, expected 0 with a frame in each window", what, missed));
+    end
+  endtask
+
   // Judge the cycle starts after a change: at most one before the first start of the grid after the change, then
   // the starts of the grid, and one local frame on port 0 between each start and the next
   localparam int STEP_CYCLE = 20000;
@@ -1810,6 +2176,8 @@ module lippe_irt_extra_tb;
       "counter_top": test_counter_top();
       "ct_preamble": test_ct_preamble();
       "ct_window_open": test_ct_window_open();
+      "ct_late_start": test_ct_late_start();
+      "ct_source_held": test_ct_source_held();
       "time_step": test_time_step();
       "held_remainder": test_held_remainder();
       "table_oldest": test_table_oldest();
