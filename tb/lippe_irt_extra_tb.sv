@@ -1784,15 +1784,22 @@ module lippe_irt_extra_tb;
     wait_cycle_start();
 
     foreach (windows[c]) begin
-      realtime start = $realtime;
-      int second_send = held_second_send(first_lengths[c]);
+      realtime start;
+      int second_send;
       rx_job jobs[2];
       line_frame exact[2];
       line_frame nearest[2];
       int agree[2];
       line_list_t sent;
       int missed;
-      string what = $sformatf("ct_source_held: case %0d", c);
+      string what;
+
+      // Set the case's variables at each pass, since a simulator may run a declaration's initializer once
+      start = $realtime;
+      second_send = held_second_send(first_lengths[c]);
+      exact = '{null, null};
+      nearest = '{null, null};
+      what = $sformatf("ct_source_held: case %0d", c);
 
       // Send the first frame 210 ns after its planned time and the second at or before its own
       step($sformatf("case %0d", c), $sformatf("CT_WINDOW %0d, %0d bytes from port 0 at %0d ns, %0d bytes from port 1 at %0d ns",
