@@ -40,6 +40,20 @@ foreach inst [find_macros] {
 }
 log_step "$zones corner zones held to a cell density of $corner_density%"
 
+# Pad the cells of the modules whose buses reach every port
+set padded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach module $wide_modules {
+    if {[string match $module.* $name]} {
+      lappend padded $name
+      break
+    }
+  }
+}
+set_placement_padding -instances [get_cells $padded] -left $wide_module_padding -right $wide_module_padding
+log_step "[llength $padded] cells of $wide_modules padded by $wide_module_padding sites a side"
+
 # Spread the cells, weighting nets by timing
 # Without the weights the placed core_clk slack fell from +1.2 ns to -0.4 ns and global routing
 # overflowed by 2,185 tracks instead of 35.

@@ -203,6 +203,11 @@ set place_density 0.48
 # the corners at 75 um and 30%, and 0 to 1 at 85 um and 20% (runs/gr-05.rst).
 set corner_zone 85
 set corner_density 20
+# Sites of padding on each side of the cells of the modules below, during global placement. Their buses
+# reach every port, and packed at the target density the timer and host registers took the mouth of the
+# north-west channel 1,300 tracks over the adjusted capacity at global routing (runs/gr-06.rst).
+set wide_modules {u_core.u_cycle_timer u_core.u_host_regs}
+set wide_module_padding 2
 set place_utilization_max 0.65
 
 # Picture
