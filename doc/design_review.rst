@@ -1496,3 +1496,46 @@ which release 2.1 mends:
      - ``+test=ct_window_open`` of the extra testbench, with the preamble
        1,000 ns and 545 ns before the window; it fails with the mend taken
        back (``tests/faults/window_open.patch``).
+
+Two cases of release 2.1's cut-through forwarding, each with legal send
+times and a frame inside its window, are mended in release 2.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C23
+     - A frame that came while its port ended the previous frame and whose
+       delimiter came soon after the port freed up left with its delimiter
+       alone, or was lost behind 56 preamble dibits with no delimiter. The
+       egress select marked it taken at its carrier rise, so the store lane
+       dropped it, and let a late start come as close to the delimiter as
+       it happened to.
+     - high
+     - The select holds the frame with its window open, marks it taken when
+       it starts, and starts it late at most 52 core cycles after the rise,
+       so one preamble nibble leads the delimiter of a 28-dibit preamble.
+       A frame that cannot start so is stored and forwarded in the green
+       phase, and its window counts a miss (specification, section "Red
+       phase").
+     - ``+test=ct_late_start`` of the extra testbench, x from -300 to
+       1,500 ns; it fails with the limit taken out
+       (``tests/faults/late_start_unbounded.patch``) and with the frame
+       marked taken at its rise (``tests/faults/taken_at_rise.patch``).
+   * - C24
+     - A window that opened on another port while the previous entry's frame
+       was still sent cut that frame's tail (201 of 203 bytes). The whole
+       cut-through tap followed the schedule's current source, and the
+       schedule moves on as soon as a window is taken.
+     - high
+     - The tap follows the source latched at the start for as long as the
+       frame is sent, and a frame rising in the next window meanwhile is
+       held and starts late.
+     - ``+test=ct_source_held`` of the extra testbench, at ``CT_WINDOW``
+       1,000 and 3,200 ns; it fails with the tap following the schedule
+       again (``tests/faults/source_follows_window.patch``).

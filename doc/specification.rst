@@ -1750,8 +1750,11 @@ placed at R0 or MX only, because their supply pins run vertically on Metal4.
 Every macro has its pins on one long edge, which faces a channel of logic.
 Each macro keeps a 10 um halo, and 20 um along its pin edge. The centre
 channel has no rows beside the schedule and descriptor SRAMs, and three
-75 um squares outside each inner macro corner are held to 30% cell density.
-Without these the global route ran 198 tracks over the adjusted capacity, 152
+85 um squares outside each inner macro corner are held to 20% cell density
+(75 um and 30% up to release 2.0, runs gr-05). Global placement aims at a
+density of 0.48 and pads the cells of the cycle timer and the host
+registers, whose buses reach every port, by two sites on each side (run
+gr-06). Without the rows' and corners' measures the global route ran 198 tracks over the adjusted capacity, 152
 of them on Metal2 in the centre channel, where the grid's via stacks take half
 the vertical tracks of a gcell (run gr-01). The stacks from the rails to the
 TopMetal1 straps are held to three cuts across, which returns about half of

@@ -109,9 +109,9 @@ back (`tests/faults/`, `runs/bench-04.rst`).
 
 ## Open
 
-- The global route overflow: the reference stage's first route ends 1 track
-  over on one gcell edge of the centre band (`tb/pending`,
-  `runs/gr-05.rst`). Detailed routing starts from its second route at 0 and
+- The global route overflow: the reference stage's first route ends 2 tracks
+  over on two gcell edges of Metal2 in the west strip (`tb/pending`,
+  `runs/gr-06.rst`). Detailed routing starts from its second route at 0 and
   ends with no violation.
 - `routing:top_layer`, a `tool:` row in `tb/pending`, tried again with the
   sign-off command 1.6d in so-11: it still counts the 56 bond pads on
@@ -123,13 +123,11 @@ back (`tests/faults/`, `runs/bench-04.rst`).
   mutant checks, not in its bench check or on the netlists; `make
   bench-4state-extra` runs it on the RTL in CI, and no gate-level run of it
   was made.
-- Cut-through, found while the mends were made and not changed: a frame whose
-  delimiter has passed when the port ends its previous frame's gap (17 to 19
-  dibits late) is marked taken and then neither stored nor sent whole; a late
-  start 20 to 25 dibits into the frame leaves with a preamble of 4 to 9
-  dibits; a window that opens on another source before the previous frame has
-  arrived cuts that frame's tail; the locked testbench's PHY model accepts a
-  delimiter at any dibit position; the remainder's discard is told apart from a head frame's by
+- Cut-through: the late start counts on the usual 28-dibit incoming
+  preamble, so behind a partner that shortens its preamble a late start can
+  leave with less than one preamble nibble, down to the delimiter alone (not
+  run); the locked testbench's PHY model accepts a delimiter at any dibit
+  position; the remainder's discard is told apart from a head frame's by
   `cut_pending`, which rests on `ready` staying low until the gap ends, and no
   assertion checks it.
 - Cycle timer: a grid start within about 1 us after a time step is skipped,
