@@ -168,6 +168,17 @@ bench-4state-extra:
 	  BENCH_TOP="$(call read-extra,bench["top"])" BENCH_FILES="$(call read-extra," ".join(bench["files"]))" \
 	  BENCH_RUNS="$(EXTRA_BENCH_RUNS)"
 
+# The extra testbench on a netlist, the final one unless EXTRA_NETLIST names another
+# It runs outside the sign-off and CI, after a release run, since a whole pass takes a good part of an hour.
+EXTRA_NETLIST ?= $(CHECK_NETLIST)
+EXTRA_NETLIST_JOBS ?= 4
+
+.PHONY: bench-extra-netlist
+bench-extra-netlist:
+	$(PYTHON) scripts/extra_netlist.py --netlist $(EXTRA_NETLIST) --build $(CHECKS_BUILD)/extra_netlist --sim-hook $(SIM_HOOK) \
+	  --top "$(call read-extra,bench["top"])" --bench $(call read-extra," ".join(bench["files"])) \
+	  $(addprefix --run ,$(EXTRA_BENCH_RUNS)) --jobs $(EXTRA_NETLIST_JOBS)
+
 # Run a check on a bad input, and pass only if it fails with the expected line
 # $(1) is the check, $(2) its command and $(3) a text that its failure must print.
 define expect-failure

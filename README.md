@@ -151,6 +151,7 @@ back (`tests/faults/`, `runs/bench-04.rst`).
 | `make synth`, `make layout`, `make backend` | synthesis, the layout through placement, every stage to the final GDS and views |
 | `make signoff` | all of the above, then the sign-off command, the project's own checks and each check on its bad input |
 | `make bench-4state`, `make bench-4state-extra` | every run of the locked or the extra testbench on the RTL in four states |
+| `make bench-extra-netlist` | every run of the extra testbench on the final netlist (`EXTRA_NETLIST=` another), outside the sign-off and CI |
 | `make handoff RUN=NAME` | the hand-off views with a manifest, then their timing at every mode and corner against the sign-off's |
 | `make model` | the 802.3br preemption models (outside CI) |
 
