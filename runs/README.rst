@@ -338,6 +338,24 @@ hold repair.
      - DRC 3 of 3, LVS 25 of 25
      - 61,443 synthesized; 52.9% at the start
      - `so-11 <so-11.rst>`_
+   * - bench-05
+     - extra testbench in four states: ct_late_start and ct_source_held on release 2.1's RTL and on the mended RTL, three new and two remade fault cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2 of 2 new runs fail before and pass after; 11 of 11 runs pass at 35d7f5c; 5 of 5 faults caught
+     - `bench-05 <bench-05.rst>`_
+   * - gr-06
+     - release 2.2 through the reference stage: release 2.1's placement settings and six trials
+     - +0.507 (2.1's settings), +0.504 (taken), slow, reference stage
+     - 0
+     - +0.319 (taken)
+     - 1665, 1592 / 1666, 1609 with 2.1's settings; 0, 0 / 2, 0 taken
+     - 0 router violations
+     - 61,517 synthesized; 53.0% at the start
+     - `gr-06 <gr-06.rst>`_
 
 The die goal of release 2.0, which runs gr-03, gr-04 and so-09 tried and
 missed, has one record of its own across those runs:
