@@ -8,7 +8,7 @@ back end's extracted report; none of them is a sign-off figure unless the row
 says so. ``runs/signoff.csv`` holds the main figures that the sign-off
 command's record check compares with; it is written by
 ``signoff run signoff/lippe_irt.toml --record``, last in the whole release run
-so-11 (``make signoff SIGNOFF_ARGS=--record``) on its own views. Hold at placement is before the clock tree and before
+so-12 (``make signoff SIGNOFF_ARGS=--record``) on its own views. Hold at placement is before the clock tree and before
 hold repair.
 
 .. list-table::
@@ -356,6 +356,24 @@ hold repair.
      - 0 router violations
      - 61,517 synthesized; 53.0% at the start
      - `gr-06 <gr-06.rst>`_
+   * - so-12
+     - make signoff SIGNOFF_ARGS=--record at bffa18e: release 2.2 built and signed off, SIGNOFF OPEN 28 passed, open routing and goals, faults 18 of 18, record written; own checks pass but the overflow check (2 tracks)
+     - +0.607 / +0.536 / +0.543 func, +0.281 shift (slow / typ / fast), sign-off
+     - 0
+     - +0.041 (fast), sign-off
+     - 0, 0 / 2, 0
+     - DRC 3 of 3, LVS 25 of 25
+     - 61,517 synthesized; 53.0% at the start
+     - `so-12 <so-12.rst>`_
+   * - gl-01
+     - the extra testbench on so-12's final netlist (make bench-extra-netlist), and on so-11's as its bad input
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 11 runs pass; on so-11's netlist ct_late_start and ct_source_held fail
+     - `gl-01 <gl-01.rst>`_
 
 The die goal of release 2.0, which runs gr-03, gr-04 and so-09 tried and
 missed, has one record of its own across those runs:

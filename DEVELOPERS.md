@@ -74,5 +74,5 @@ configuration declares as an extra bench. The sign-off command runs it in its
 coverage and mutant checks only, so `make bench-4state-extra` runs it in four
 states, and CI runs that after `make bench-4state`. Each `[[fault]]` of the
 configuration applies a patch from `tests/faults/` (a mend of release 2.1
-taken back, or change 2's counter clear with one fault in it) to a copy of the
+or 2.2 taken back, or change 2's counter clear with one fault in it) to a copy of the
 project, and the run of the extra bench that covers it must fail there.

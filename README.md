@@ -10,52 +10,53 @@ and sent by priority, with IEEE 802.3br fragments across the red boundary. A
 host configures the chip over SPI and reads 20 event counters, which can
 clear when read.
 
-![Layout of release 2.1: pad ring, eight SRAMs, standard cells, fill](doc/layout.png)
+![Layout of release 2.2: pad ring, eight SRAMs, standard cells, fill](doc/layout.png)
 
-The picture is drawn by `flow/picture.tcl` from release 2.1's routed
-database (run so-11): pad ring, the eight SRAMs, the standard cells in grey,
+The picture is drawn by `flow/picture.tcl` from release 2.2's routed
+database (run so-12): pad ring, the eight SRAMs, the standard cells in grey,
 and the centre-channel keep-outs beside the schedule and descriptor SRAMs in
 black. The chip is flat, so its sign-off timing is its flat timing.
 
-## Targets of release 2.1
+## Targets of release 2.2
 
-Figures of release 2.1, run so-11 (`make signoff SIGNOFF_ARGS=--record` from
-a clean clone of design commit 5326783), unless the row says otherwise.
+Figures of release 2.2, run so-12 (`make signoff SIGNOFF_ARGS=--record` from
+a clean clone of design commit bffa18e), unless the row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000, port 0 receive (all eight directions 8.000 on release 2.0's RTL, bench-03) | testbench `+test=workload`, so-11 | met |
-| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through`, so-11 | met |
-| Planned size | about 32,000 cells; QUEUES 2 to 8 | 61,443 cells at QUEUES 2 | so-11 | over the estimate; QUEUES at its smallest |
-| Die area | at most 8,962,600 um2 (outline fixed at RTL freeze) | 8,962,599 um2 (2,993.76 um square), 52.9% of the core at the start | so-11 | met |
+| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000, port 0 receive (all eight directions 8.000 on release 2.0's RTL, bench-03) | testbench `+test=workload`, so-12 | met |
+| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through`, so-12 | met |
+| Planned size | about 32,000 cells; QUEUES 2 to 8 | 61,517 cells at QUEUES 2 | so-12 | over the estimate; QUEUES at its smallest |
+| Die area | at most 8,962,600 um2 (outline fixed at RTL freeze) | 8,962,599 um2 (2,993.76 um square), 53.0% of the core at the start | so-12 | met |
 | Die area of release 2.0 and later | at most 7,618,000 um2 (85% of release 1.0's) | 8,962,599 um2; best layout of release 2.0's function 7,572,623 um2 on a square die, 1 to 4 tracks of global route overflow | gr-03, gr-04, so-09 | missed, in `tb/pending` (`runs/die_goal.rst`) |
-| Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.607 / +0.553 / +0.562 ns (the transmit pins); shift +0.979 / +3.971 / +5.527 ns | so-11 | met |
-| Hold with 5% OCV, every mode (slow / typical / fast) | closed | every mode +0.271 / +0.153 / +0.068 ns | so-11 | met |
-| Recovery and removal | closed | recovery +1.350 ns (slow, the SPI arm flag's release), removal +0.281 ns (fast, port 2's capture registers) | so-11 | met |
-| RMII receive and transmit against the forwarded references | closed at every corner | receive setup +2.641 ns (slow, +4.542 fast), hold +2.866 ns (fast); transmit setup +0.607 / +0.562 ns, hold +0.533 / +1.395 ns (slow / fast) | so-11 | met |
-| SPI port budget and first transfer after reset | closed; first SCK rise at least 5 ns after the sixth edge | MOSI setup +1.745 ns (fast), MISO hold +2.218 ns (fast); the arm flag's release within its 5 ns bound with +1.350 ns (slow) | so-11, `make check-spi-release` | met |
-| Core clock insertion delay | at most 3.5 ns from the pad | 2.455 ns to the latest register | so-11 views, own check | met |
-| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.41%, VSS 0.35% at 94.4 mW | so-11 | met |
-| Supply current density | under 70% of the DC EM limit at 125 C | 26.1% at worst (Metal1, VSS) | so-11 currents, own check | met |
-| Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28 | so-11 | met |
-| Antennas | clean | 0 nets; the command notes that the inputs of the bond pads and of sg13g2_IOPadOut30mA, whose LEF has no gate area, are not checked | so-11 | met |
-| DRC and LVS with seal ring and fill, no waiver | clean | LVS 25 of 25; DRC 3 of 3, no marker counted (1,014 Pad.fR markers inside the pad cells noted by the command) | so-11 | met |
-| Global route overflow | none before detailed routing | 0 and 0 in the global-route stage, 1 and 0 in the reference stage; detailed routing starts from the second route at 0 and ends with no violation | so-11 layout, `make check-route-overflow` | missed by 1 track, in `tb/pending` (`runs/gr-05.rst`) |
-| Decap | at least 60% of free core row area | 63.1% | so-11 views, own check | met |
-| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.87%, farthest 183 um | so-11 views, own check | met |
-| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,076 each) | so-11 views, own check | met |
-| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-11 views, own check | met |
-| Four-state run | every bench run on the RTL in four states | 10 of 10 runs of the locked testbench and 9 of 9 of the extra testbench | `make bench-4state`, `make bench-4state-extra` in CI at 5326783 | met |
-| Cells within the locked ceiling | at most 1.5 times the planned cells | 2 of 2 | so-11 | met |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-11, own check | open (tool) |
+| Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.607 / +0.536 / +0.543 ns (the transmit pins); shift +0.281 / +3.552 / +5.294 ns (`sync_cycle`'s budget at slow) | so-12 | met |
+| Hold with 5% OCV, every mode (slow / typical / fast) | closed | every mode +0.272 / +0.122 / +0.041 ns | so-12 | met |
+| Recovery and removal | closed | recovery +0.991 ns (slow, the SPI arm flag's release), removal +0.279 ns (fast, port 2's capture registers) | so-12 | met |
+| RMII receive and transmit against the forwarded references | closed at every corner | receive setup +2.741 ns (slow, +4.573 fast), hold +2.870 ns (fast); transmit setup +0.607 / +0.543 ns, hold +0.641 / +1.429 ns (slow / fast) | so-12 | met |
+| SPI port budget and first transfer after reset | closed; first SCK rise at least 5 ns after the sixth edge | MOSI setup +1.614 ns (fast), MISO hold +2.097 ns (fast); the arm flag's release within its 5 ns bound with +0.991 ns (slow) | so-12, `make check-spi-release` | met |
+| Core clock insertion delay | at most 3.5 ns from the pad | 2.775 ns to the latest register | so-12 views, own check | met |
+| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.43%, VSS 0.35% at 95.8 mW | so-12 | met |
+| Supply current density | under 70% of the DC EM limit at 125 C | 25.0% at worst (Metal1, VDD) | so-12 currents, own check | met |
+| Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28 | so-12 | met |
+| Antennas | clean | 0 nets; the command notes that the inputs of the bond pads and of sg13g2_IOPadOut30mA, whose LEF has no gate area, are not checked | so-12 | met |
+| DRC and LVS with seal ring and fill, no waiver | clean | LVS 25 of 25; DRC 3 of 3, no marker counted (1,014 Pad.fR markers inside the pad cells noted by the command) | so-12 | met |
+| Global route overflow | none before detailed routing | 0 and 0 in the global-route stage, 2 and 0 in the reference stage; detailed routing starts from the second route at 0 and ends with no violation | so-12 layout, `make check-route-overflow` | missed by 2 tracks, in `tb/pending` (`runs/gr-06.rst`) |
+| Decap | at least 60% of free core row area | 63.6% | so-12 views, own check | met |
+| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.84%, farthest 184 um | so-12 views, own check | met |
+| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,084 each) | so-12 views, own check | met |
+| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-12 views, own check | met |
+| Four-state run | every bench run on the RTL in four states | 10 of 10 runs of the locked testbench and 11 of 11 of the extra testbench | `make bench-4state`, `make bench-4state-extra` in CI at bffa18e | met |
+| Cells within the locked ceiling | at most 1.5 times the planned cells | 2 of 2 | so-12 | met |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-12, own check | open (tool) |
 
 `doc/signoff.rst` gives every target with its check, figure and state, and
-`doc/pad_list.rst` the pad list, both generated from so-11.
+`doc/pad_list.rst` the pad list, both generated from so-12.
 
 ## Releases
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
+| 2.2 | RELEASE_COMMIT (see `runs/release-2.2.rst`); design commit bffa18e | so-12, `make signoff SIGNOFF_ARGS=--record` from a clean clone at bffa18e | SIGNOFF OPEN: 28 passed, none failed; faults 18 of 18; record written; the project's checks pass but the route overflow check | `route_overflow`, 2 tracks in one global route (`tb/pending`); `routing:top_layer`, a `tool:` row whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
 | 2.1 | 8fb1854 (see `runs/release-2.1.rst`); design commit 5326783 | so-11, `make signoff SIGNOFF_ARGS=--record` from a clean clone at 5326783 | SIGNOFF OPEN: 28 passed, none failed; faults 15 of 15; record written; the project's checks pass but the route overflow check | `route_overflow`, 1 track in one global route (`tb/pending`); `routing:top_layer`, a `tool:` row whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
 | 3.0 candidate | adedc8d, not cut | so-09, `make signoff` at 24500d2 | SIGNOFF FAIL: DRC fill density on the smaller die, the die goal row, the record | the global route gate, 1 to 4 tracks over (`runs/gr-04.rst`, `runs/die_goal.rst`). Not signed off. |
 | 2.0 | 750ff69 (see `runs/release-2.0.rst`); design commit 0821f05 | so-08, `make signoff SIGNOFF_ARGS=--record` from a clean checkout at 0821f05 | SIGNOFF OPEN: 27 passed, none failed; record written | `routing:top_layer`, a `tool:` row in `tb/pending`, whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
@@ -74,38 +75,33 @@ signoff-eco2`, `make eco2-handoff RUN=NAME`). The square-die candidate is
 built with `make signoff` at adedc8d; its findings stand in the
 specification, section "Findings of the square-die candidate".
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is release 2.0 with change 2 in its RTL and five functional and
-two sign-off mends, synthesized and laid out anew in release 2.0's outline.
+Release 2.2 is release 2.1 with two cut-through mends, synthesized and laid
+out anew in the same outline (design review, C23 and C24).
 
-- Change 2: bit 3 of `CONTROL`, `READ_CLEAR`, selects clear-on-read for the
-  20 counters, so the sum of the reads equals the events counted
-  (specification, "Counter reads (release 2.1)"). It is a scan register like
-  every other.
-- Cut-through frames leave with an even number of dibits from `tx_en`'s rise
-  to the end of the delimiter (30 preamble dibits for the usual 28), also
-  when they start late, with the bytes at the same 14.5-cycle latency.
-- A frame already running when a cut-through window opens is stored and
-  forwarded in the green phase, and the window counts a miss (design review,
-  C22).
-- A time step that passes several cycle starts gives one cycle start and then
-  the grid's starts after the time (specification, "Cycle timer").
-- A held remainder that can no longer fit is discarded under gate rule 4 and
-  counted in `DROPS`, and the port's queues are served again.
-- A full address table replaces the entry whose address has gone longest
-  without a frame (specification, "Forwarding").
-- The hand-off delivers constraints for each mode at each corner
-  (`lippe_irt_MODE_CORNER.sdc`), and `make handoff` times the delivered views
-  against the sign-off's timing of every mode and corner.
-- The first transfer after reset needs its first SCK rise at least 5 ns after
-  the sixth `clk` edge (specification, "Resets"), and the constraints bound
-  the arm flag's release within it.
+- A frame that comes while its port still ends the previous frame is held
+  with its window open and starts late at the incoming frame's nibble
+  position, at most 52 core cycles after its preamble is detected, so one
+  preamble nibble leads its delimiter. A frame that the port cannot start so
+  is stored and forwarded in the green phase, and its window counts a miss
+  (specification, "Red phase").
+- A frame that a window takes keeps its receive port as its source to its
+  last byte, also when the next entry's window opens on another port while it
+  is sent; a frame that rises in that window meanwhile starts late.
+- Placement pads the cells of the cycle timer and the host registers by two
+  sites a side, which keeps the larger netlist's global routes within 2
+  tracks of the adjusted capacity (`runs/gr-06.rst`).
+- The interface's `TX_FRAMES` and `START_LEAD` rows say when a fragmented
+  frame counts and in which phases starts are issued.
 
-The locked testbench stays as the lock gives it. Change 2's four runs and one
-run for each functional mend stand in the extra testbench
-(`tb/lippe_irt_extra_tb.sv`); each of those runs fails with its mend taken
-back (`tests/faults/`, `runs/bench-04.rst`).
+The extra testbench holds one run for each mend, `ct_late_start` and
+`ct_source_held`; each fails with its mend taken back (`tests/faults/`,
+`runs/bench-05.rst`). `make bench-extra-netlist` ran the whole extra
+testbench on release 2.2's final netlist, 11 of 11 (`runs/gl-01.rst`).
+
+Release 2.1's changes (change 2 and its mends) are described in
+`runs/release-2.1.rst` and the specification.
 
 ## Open
 
@@ -114,15 +110,16 @@ back (`tests/faults/`, `runs/bench-04.rst`).
   `runs/gr-06.rst`). Detailed routing starts from its second route at 0 and
   ends with no violation.
 - `routing:top_layer`, a `tool:` row in `tb/pending`, tried again with the
-  sign-off command 1.6d in so-11: it still counts the 56 bond pads on
+  sign-off command 1.6d in so-12: it still counts the 56 bond pads on
   TopMetal2 as signal shapes above Metal5; `make check-signal-layers` stands
   in and passes.
 - The die goal of at most 7,618,000 um2: missed, in `tb/pending`, with its
   history in `runs/die_goal.rst`.
 - The sign-off command runs the extra testbench only in its coverage and
   mutant checks, not in its bench check or on the netlists; `make
-  bench-4state-extra` runs it on the RTL in CI, and no gate-level run of it
-  was made.
+  bench-4state-extra` runs it on the RTL in CI, and `make
+  bench-extra-netlist` ran it once on release 2.2's final netlist, outside
+  CI and without delays (11 of 11, `runs/gl-01.rst`).
 - Cut-through: the late start counts on the usual 28-dibit incoming
   preamble, so behind a partner that shortens its preamble a late start can
   leave with less than one preamble nibble, down to the delimiter alone (not
@@ -130,14 +127,22 @@ back (`tests/faults/`, `runs/bench-04.rst`).
   position; the remainder's discard is told apart from a head frame's by
   `cut_pending`, which rests on `ready` staying low until the gap ends, and no
   assertion checks it.
+- The mutant check of so-12 drew one new control mutant that survived: in
+  `cell_release`, `pick` inverted as the condition that loads `dec`. It
+  differs from the design only for a frame that two or three ports refuse,
+  and no run made two ports refuse one frame (`runs/so-12.rst`).
 - Cycle timer: a grid start within about 1 us after a time step is skipped,
   a `CYCLE_LEN` below about 90 ns gives one cycle start per microsecond, a
   load that moves the time back waits for the old next start, and a time
   within about 1 us of 2^64 would wrap the catch-up.
 - Weaknesses of release 2.0, unchanged: a receive lane stores no express frame
   while it holds a preemptable frame between fragments; the transmit window
-  has +0.607 ns of setup and +0.533 ns of hold margin at the slow corner; the
-  reset tree to the receive capture registers is about 7 ns deep.
+  has +0.607 ns of setup and +0.641 ns of hold margin at the slow corner
+  (so-12); the reset tree to the receive capture registers is about 7 ns
+  deep.
+- Thin margins of release 2.2 (so-12): hold +0.041 ns at the fast corner
+  (the BIST data into frame bank 3), and +0.281 ns of setup at the slow
+  corner in shift mode on `sync_cycle`'s output budget.
 - Change 2: several review rows are covered by derivation only (C6, C8, C9,
   C14, C19, C20); no run reads a counter at exactly 0xFFFE or 0xFFFF around a
   count. With `READ_CLEAR` at 0 a read followed by a clear still loses the
