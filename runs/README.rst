@@ -374,6 +374,15 @@ hold repair.
      - 
      - 11 of 11 runs pass; on so-11's netlist ct_late_start and ct_source_held fail
      - `gl-01 <gl-01.rst>`_
+   * - bench-06
+     - extra testbench in four states: refused_release, written for so-12's surviving control mutant in cell_release, on the design and on the mutant
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes on the design, fails on the mutant (free cells 126 of 128 after the drain); 12 of 12 runs pass
+     - `bench-06 <bench-06.rst>`_
 
 The die goal of release 2.0, which runs gr-03, gr-04 and so-09 tried and
 missed, has one record of its own across those runs:

@@ -26,7 +26,7 @@ top = "lippe_irt_extra_tb"
 files = ["tb/irt_frame_pkg.sv", "tb/irt_model.sv", "tb/rmii_phy.sv", "tb/spi_host.sv", "tb/lippe_irt_extra_tb.sv"]
 plusargs = ["+test=read_clear_mode", "+test=read_clear_sum", "+test=read_clear_race", "+test=counter_top", "+test=ct_preamble",
             "+test=ct_window_open", "+test=time_step", "+test=held_remainder", "+test=table_oldest", "+test=ct_late_start",
-            "+test=ct_source_held"]
+            "+test=ct_source_held", "+test=refused_release"]
 
 # Each mend taken back, and change 2's counter clear with one fault in it, must fail its run of the extra bench
 # The sign-off command runs the extra bench only in its coverage and mutant checks, so the run is the project's

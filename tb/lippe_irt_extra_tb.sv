@@ -2168,6 +2168,142 @@ module lippe_irt_extra_tb;
     $display("  %0d addresses checked", checks.size());
   endtask
 
+  // Frames that the east queue manager refuses for both of its ports while port 1 takes them
+  localparam int REFUSED_CYCLE = 2000000;
+  localparam int REFUSED_RED = 600000;
+  localparam int REFUSED_FILL = 64;
+  localparam int REFUSED_LENGTH = 200;
+  localparam bit [47:0] BROADCAST = 48'hFFFF_FFFF_FFFF;
+  int refused_free;
+  int refused_drops[4];
+  bit refused_red;
+
+  // Read free cells / 2, the red phase flag and DROPS of every port
+  task automatic refused_read(string when);
+    logic [31:0] data;
+    host_read(A_STATUS, data);
+    refused_free = $isunknown(data[23:16]) ? -1 : int'(data[23:16]);
+    refused_red = data[0] === 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      host_read(A_COUNTERS + 16'(4 * DROPS + p), data);
+      refused_drops[p] = $isunknown(data) ? -1 : int'(data);
+    end
+    $display("  after %s: free cells / 2 %0d, DROPS %0d %0d %0d %0d, red phase %0d", when, refused_free, refused_drops[0],
+             refused_drops[1], refused_drops[2], refused_drops[3], refused_red);
+  endtask
+
+  function automatic void refused_expect_drops(string when, int expected[4]);
+    for (int p = 0; p < 4; p++)
+      if (refused_drops[p] != expected[p])
+        model.fail($sformatf("refused_release: DROPS[%0d] reads %0d after %s, expected %0d", p, refused_drops[p], when, expected[p]));
+  endfunction
+
+  task automatic test_refused_release();
+    rx_job fill[$];
+    rx_job refused[2];
+    rx_job job;
+    int free_before;
+    int free_filled;
+    int drops_expected[4];
+    int expected_sent[4];
+    int sent[4];
+    bit waiting;
+    realtime start;
+    step("refused_release", "frames refused for ports 2 and 3 for want of descriptors leave port 1, and every cell is freed");
+    watchdog_us = $realtime / 1000.0 + 2500.0;
+    host_bring_up(REFUSED_CYCLE, REFUSED_RED, 0);
+    model.enabled = 0;
+    write_control(SWITCH_ON);
+    line_watch();
+    #(10000.0);
+    refused_read("the bring-up");
+    free_before = refused_free;
+    drops_expected = refused_drops;
+
+    // Fill the east side's 256 descriptors in the red phase, where no green frame leaves
+    wait_cycle_start();
+    start = $realtime;
+    step("fill", $sformatf("%0d 64-byte broadcasts from each of ports 0 and 1 in the red phase, two east descriptors each",
+                           REFUSED_FILL));
+    for (int k = 0; k < REFUSED_FILL; k++)
+      for (int p = 0; p < 2; p++) begin
+        job = make_job(p, BROADCAST, -1, 64);
+        send(job);
+        fill.push_back(job);
+      end
+    while (!phys_idle())
+      #(1000.0);
+    #(5000.0);
+    refused_read("the fill");
+    refused_expect_drops("the fill", drops_expected);
+    free_filled = refused_free;
+    if (refused_free != free_before - REFUSED_FILL)
+      model.fail($sformatf("refused_release: free cells / 2 read %0d after the fill, %0d before, expected %0d fewer", refused_free,
+                           free_before, REFUSED_FILL));
+
+    // Two frames that the east manager must refuse for both ports, two cells each
+    step("refused", $sformatf("two %0d-byte broadcasts from port 0 find no east descriptor, port 1 queues them", REFUSED_LENGTH));
+    foreach (refused[k]) begin
+      refused[k] = make_job(0, BROADCAST, -1, REFUSED_LENGTH);
+      send(refused[k]);
+    end
+    while (!phys_idle())
+      #(1000.0);
+    #(5000.0);
+    refused_read("the refused frames");
+    drops_expected[2] += 2;
+    drops_expected[3] += 2;
+    refused_expect_drops("the refused frames", drops_expected);
+    if (refused_free != free_filled - 2)
+      model.fail($sformatf("refused_release: free cells / 2 read %0d after the refused frames, %0d after the fill, expected 2 fewer",
+                           refused_free, free_filled));
+    if (!refused_red) begin
+      model.fail("refused_release: the red phase ended before the refused frames were queued, so the case was not set up");
+      return;
+    end
+    for (int p = 0; p < 4; p++)
+      if (line_count(p, start, $realtime) != 0)
+        model.fail($sformatf("refused_release: port %0d sent %0d frames in the red phase", p, line_count(p, start, $realtime)));
+
+    // Let the green phase send every queued frame
+    step("drain", "the green phase sends every queued frame");
+    expected_sent = '{REFUSED_FILL, REFUSED_FILL + 2, 2 * REFUSED_FILL, 2 * REFUSED_FILL};
+    waiting = 1;
+    while (waiting && $realtime < start + REFUSED_CYCLE - 20000.0) begin
+      #(10000.0);
+      waiting = 0;
+      for (int p = 0; p < 4; p++)
+        if (line_count(p, start, $realtime) < expected_sent[p])
+          waiting = 1;
+    end
+    #(10000.0);
+    refused_read("the drain");
+    refused_expect_drops("the drain", drops_expected);
+    for (int p = 0; p < 4; p++)
+      sent[p] = line_count(p, start, $realtime);
+    $display("  ports 0 to 3 sent %0d %0d %0d %0d frames, expected %0d %0d %0d %0d", sent[0], sent[1], sent[2], sent[3],
+             expected_sent[0], expected_sent[1], expected_sent[2], expected_sent[3]);
+    for (int p = 0; p < 4; p++)
+      if (sent[p] != expected_sent[p])
+        model.fail($sformatf("refused_release: port %0d sent %0d frames, expected %0d", p, sent[p], expected_sent[p]));
+
+    // Judge every frame on every port
+    foreach (fill[k])
+      for (int p = 0; p < 4; p++)
+        if (p != fill[k].port && line_find(p, fill[k].data) == null)
+          model.fail($sformatf("refused_release: fill frame %0d from port %0d did not leave port %0d", k / 2, fill[k].port, p));
+    foreach (refused[k]) begin
+      if (line_find(1, refused[k].data) == null)
+        model.fail($sformatf("refused_release: refused frame %0d did not leave port 1", k));
+      for (int p = 2; p < 4; p++)
+        if (line_find(p, refused[k].data) != null)
+          model.fail($sformatf("refused_release: refused frame %0d left port %0d, which had refused it", k, p));
+    end
+    if (refused_free != free_before)
+      model.fail($sformatf("refused_release: free cells / 2 read %0d after the drain, %0d before the fill, so cells were not freed",
+                           refused_free, free_before));
+  endtask
+
   // Pick the run from the plusargs
   initial begin
     string test;
@@ -2188,6 +2324,7 @@ module lippe_irt_extra_tb;
       "time_step": test_time_step();
       "held_remainder": test_held_remainder();
       "table_oldest": test_table_oldest();
+      "refused_release": test_refused_release();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     $display("[%0t] test %s done", $realtime, test);

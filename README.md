@@ -45,7 +45,7 @@ a clean clone of design commit bffa18e), unless the row says otherwise.
 | Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.84%, farthest 184 um | so-12 views, own check | met |
 | Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,084 each) | so-12 views, own check | met |
 | BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-12 views, own check | met |
-| Four-state run | every bench run on the RTL in four states | 10 of 10 runs of the locked testbench and 11 of 11 of the extra testbench | `make bench-4state`, `make bench-4state-extra` in CI at bffa18e | met |
+| Four-state run | every bench run on the RTL in four states | 10 of 10 runs of the locked testbench and 11 of 11 of the extra testbench (12 of 12 with `refused_release`, bench-06) | `make bench-4state`, `make bench-4state-extra` in CI at bffa18e | met |
 | Cells within the locked ceiling | at most 1.5 times the planned cells | 2 of 2 | so-12 | met |
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-12, own check | open (tool) |
 
@@ -129,8 +129,10 @@ Release 2.1's changes (change 2 and its mends) are described in
   assertion checks it.
 - The mutant check of so-12 drew one new control mutant that survived: in
   `cell_release`, `pick` inverted as the condition that loads `dec`. It
-  differs from the design only for a frame that two or three ports refuse,
-  and no run made two ports refuse one frame (`runs/so-12.rst`).
+  differs from the design only for a frame that two or three ports refuse.
+  The extra run `refused_release`, added after the release run, makes two
+  ports refuse a frame and catches it (`runs/bench-06.rst`); the release run
+  so-12 itself counts it as a survivor.
 - Cycle timer: a grid start within about 1 us after a time step is skipped,
   a `CYCLE_LEN` below about 90 ns gives one cycle start per microsecond, a
   load that moves the time back waits for the old next start, and a time
