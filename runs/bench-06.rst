@@ -31,7 +31,13 @@ With the mutant written into a copy of the RTL (only the assignment of
 
 ``make bench-4state-extra`` then passed 12 of 12 runs in 59.0 s, and the
 sign-off command's coverage check passed 3 of 3 with the new run. The
-mutant check was run again on the commit that adds the run (below).
+sign-off command's mutant check, run again from a clean clone of cfb9a0a
+(``signoff run signoff/lippe_irt.toml --only lock,design,bench,coverage,mutants``),
+drew the same mutants and caught 28 of 30 and 18 of 20; its table reads::
+
+    110,control,caught,lippe_irt_extra_tb.test=refused_release,"rtl/cell_release.v:107: ... pick inverted as the condition of 'if (pick) begin', in the logic of ... dec"
+
+The four survivors left are release 2.0's.
 
 Not made: a frame refused by one of its ports or by all three, and a
 refusal on the west side.

@@ -131,8 +131,9 @@ Release 2.1's changes (change 2 and its mends) are described in
   `cell_release`, `pick` inverted as the condition that loads `dec`. It
   differs from the design only for a frame that two or three ports refuse.
   The extra run `refused_release`, added after the release run, makes two
-  ports refuse a frame and catches it (`runs/bench-06.rst`); the release run
-  so-12 itself counts it as a survivor.
+  ports refuse a frame and catches it; the mutant check run again at cfb9a0a
+  caught 28 of 30 and 18 of 20 (`runs/bench-06.rst`). The release run so-12
+  itself counts it as a survivor.
 - Cycle timer: a grid start within about 1 us after a time step is skipped,
   a `CYCLE_LEN` below about 90 ns gives one cycle start per microsecond, a
   load that moves the time back waits for the old next start, and a time
@@ -163,8 +164,8 @@ Release 2.1's changes (change 2 and its mends) are described in
 | `make model` | the 802.3br preemption models (outside CI) |
 
 `.ci/run` installs what the build needs and runs `make ci`; with an empty
-home folder it passed at 5326783 in 11.2 minutes (with the release run beside
-it) and at 1f98ac2 in 11.0 minutes, 8 passed, 0 failed each time. Make `build/` a link to a folder outside the
+home folder it passed at bffa18e in 14.9 minutes (with the release run beside
+it) and at cfb9a0a in 13.1 minutes, 8 passed, 0 failed each time. Make `build/` a link to a folder outside the
 checkout before you start, for example under `/var/cache`, since the layout
 stages write large databases there.
 
