@@ -1517,12 +1517,10 @@ times and a frame inside its window, are mended in release 2.2:
        dropped it, and let a late start come as close to the delimiter as
        it happened to.
      - high
-     - The select holds the frame with its window open, marks it taken when
-       it starts, and starts it late at most 52 core cycles after the rise,
-       so one preamble nibble leads the delimiter of a 28-dibit preamble.
-       A frame that cannot start so is stored and forwarded in the green
-       phase, and its window counts a miss (specification, section "Red
-       phase").
+     - The select marks a frame taken only when it starts. A frame that it
+       cannot start is stored and forwarded in the green phase, and its
+       window counts a miss (specification, section "Red phase"). C25 gives
+       the rule for when it can start.
      - ``+test=ct_late_start`` of the extra testbench, x from -300 to
        1,500 ns; it fails with the limit taken out
        (``tests/faults/late_start_unbounded.patch``) and with the frame
@@ -1534,8 +1532,43 @@ times and a frame inside its window, are mended in release 2.2:
        schedule moves on as soon as a window is taken.
      - high
      - The tap follows the source latched at the start for as long as the
-       frame is sent, and a frame rising in the next window meanwhile is
-       held and starts late.
+       frame is sent. A frame rising in the next window meanwhile starts at
+       the end of the gap or is stored, as C25 gives.
      - ``+test=ct_source_held`` of the extra testbench, at ``CT_WINDOW``
        1,000 and 3,200 ns; it fails with the tap following the schedule
        again (``tests/faults/source_follows_window.patch``).
+
+One case of release 2.2's cut-through forwarding, with a legal input, is
+mended in release 2.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C25
+     - A frame with a preamble shorter than the usual 28 dibits, which came
+       while its port ended the previous frame, left with its delimiter
+       first or was lost behind 56 preamble dibits with no delimiter (20
+       dibits in: the delimiter first at 535 ns before the gap's end, lost at
+       588 ns). Release 2.2 started such a frame late up to 52 core cycles
+       after its rise, a limit that leaves one preamble nibble only for a
+       28-dibit preamble. No limit serves every preamble, because the
+       delimiter's closing dibit is the first that tells it from the
+       preamble.
+     - high
+     - The select starts a through frame only in the cycle that takes its
+       rise, the transmit lane holding a start in the last four dibits of
+       its gap to the gap's end. The outgoing preamble is then never shorter
+       than the incoming one, also for frames at line rate. A frame that
+       rises earlier is stored and forwarded in the green phase, and its
+       window counts a miss (specification, section "Red phase"). A preamble
+       shorter than one nibble, which a 100BASE-X receive PHY does not
+       deliver, stays that short at such a start.
+     - ``+test=ct_short_preamble`` of the extra testbench, preambles of 2 to
+       28 dibits; it fails with release 2.2's late start put back
+       (``tests/faults/late_start_restored.patch``).

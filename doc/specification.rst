@@ -422,18 +422,24 @@ description).
   incoming frame's nibble position counted from ``tx_en``'s rise. A frame
   that a window takes keeps its receive port as its source to its last byte,
   also when the next entry's window opens on another port while it is sent.
-  A frame that comes while the port still ends the previous frame, a
-  forwarded one included, starts late with a shorter preamble, and its first
-  dibit waits up to one reference period so that the same nibble position
-  holds. Its window stays open until it starts. A late start is made at most
-  52 core cycles after the receive lane detects the preamble, which leaves a
-  frame with the usual 28-dibit preamble one preamble nibble (two dibits)
-  ahead of its delimiter, so that a 100BASE-X PHY, which sends /J/K/ in place
-  of a burst's first two nibbles, keeps the delimiter. With ``LINE_DELAY`` 0
-  a frame whose first preamble dibit comes up to about 660 ns before the end
-  of the port's gap is sent so. A frame that the port cannot start by then,
-  or whose delimiter comes first, is stored and forwarded in the green phase,
-  and its window closes and counts in ``SCHED_MISS``. A frame whose preamble
+  A frame whose preamble is detected while the port is in the last four
+  dibits of the gap after its previous frame, a forwarded one included,
+  starts when the gap ends, and its first dibit waits up to one reference
+  period so that the same nibble position holds. Its outgoing preamble is
+  then up to two dibits shorter than the one above, so never shorter than
+  the incoming preamble. This covers frames that follow each other at line
+  rate, and with ``LINE_DELAY`` 0 a frame whose first preamble dibit comes up
+  to about 150 ns before the end of the port's gap. A frame whose preamble is
+  detected earlier, while the port still sends or has more of its gap left,
+  is not started late. The delimiter's closing dibit is the first that tells
+  it from the preamble, so the port cannot know how much preamble is left,
+  and a later start could leave without a preamble nibble ahead of the
+  delimiter. A 100BASE-X PHY, which sends /J/K/ in place of a burst's first
+  two nibbles, would then lose the delimiter. Such a frame is stored and
+  forwarded in the green phase, and its window closes and counts in
+  ``SCHED_MISS``. An incoming preamble shorter than one nibble, which a
+  100BASE-X receive PHY does not deliver because it gives /J/K/ back as two
+  preamble nibbles, leaves such a start equally short. A frame whose preamble
   began before its window opened is also stored and forwarded in the green
   phase. The received frame check sequence is forwarded, not
   generated again, so a frame corrupted on the cable stays corrupted. The

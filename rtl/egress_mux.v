@@ -92,11 +92,6 @@ module egress_mux #(
   localparam [23:0] STEP_NS  = 24'd5120;
   localparam [23:0] FIXED_NS = 24'd1920;
 
-  // Last core cycle after the carrier rise for a late through start
-  // A late start at cycle 4k after the rise sends 28 - 2k preamble dibits ahead of the delimiter of a frame with
-  // the usual 28, so the last start that still leaves one preamble nibble is at cycle 52.
-  localparam [5:0] LATE_LIMIT = 6'd52;
-
   integer i;
 
   reg [2:0] state;
@@ -119,8 +114,7 @@ module egress_mux #(
   reg [10:0] expect_length;
   reg        id_seen;
   reg [10:0] through_count;
-  reg        take_pending;
-  reg [5:0]  rise_age;
+  reg        rise_refused;
   reg [1:0]  through_source;
 
   // Take the carrier rise of each receive port ahead of the source select
@@ -184,13 +178,15 @@ module egress_mux #(
   // The source changes when a window opens, so a rise sampled in that cycle belongs to the last entry's port.
   wire window_rise = s1_rise && s1_open && sched_ct_open;
 
-  // Start a through frame at its rise, or late at the rise's nibble position while a preamble nibble can still
-  // lead its delimiter
-  wire late_ready = take_pending && sched_ct_open && !s1_sfd && rise_age[1:0] == 2'd0 && rise_age <= LATE_LIMIT;
-  wire through_go = (state == M_IDLE) && !tx_busy && !local_pending && !sched_local_start && (window_rise || late_ready);
+  // Start a through frame only in the cycle that takes its rise
+  // The transmit lane holds a start that comes in the last dibits of its gap to the gap's end, which leaves the
+  // outgoing preamble at least as long as the incoming one. Any later start shortens it further, and the
+  // delimiter's closing dibit is the first that tells it from the preamble, so a later start could leave without
+  // a preamble nibble. Such a frame is left to the store lane.
+  wire through_go = (state == M_IDLE) && !tx_busy && !local_pending && !sched_local_start && window_rise;
 
-  // Keep the window of a held frame open
-  assign ct_hold = take_pending;
+  // Hold the window for a cycle after a refused rise, so that it closes as a miss
+  assign ct_hold = rise_refused;
 
   // Frame being read
   reg        local_frame;
@@ -321,8 +317,7 @@ module egress_mux #(
       expect_length <= 11'd0;
       id_seen       <= 1'b0;
       through_count <= 11'd0;
-      take_pending  <= 1'b0;
-      rise_age      <= 6'd63;
+      rise_refused  <= 1'b0;
       through_source <= 2'd0;
       local_pending <= 1'b0;
       local_length  <= 11'd0;
@@ -359,22 +354,11 @@ module egress_mux #(
         settle <= settle - 3'd1;
       ready <= (((state == M_IDLE) && (settle == 3'd0) && !tx_busy && !grant)
                 || ((state == M_DRAIN) && (tx_done || done_seen) && !rel_req))
-               && !local_pending && !take_pending && !sched_local_start && !window_rise;
+               && !local_pending && !rise_refused && !sched_local_start && !window_rise;
 
-      // Hold a frame that rises in its window while the port is busy
-      // The transmit lane then starts late and shortens its preamble, which keeps the delimiter and the bytes
-      // at the fixed latency.
-      if (window_rise && !take_pending && !through_go) begin
-        take_pending <= 1'b1;
-        rise_age     <= 6'd1;
-      end else if (rise_age != 6'd63) begin
-        rise_age     <= rise_age + 6'd1;
-      end
-
-      // Give up a held frame that can no longer lead its delimiter by a preamble nibble
-      // The store lane then keeps it for the green phase, and its window closes as a miss.
-      if (take_pending && !through_go && (s1_sfd || !sched_ct_open || rise_age > LATE_LIMIT))
-        take_pending <= 1'b0;
+      // Refuse a frame that rises while the port cannot start it
+      // The store lane keeps it for the green phase.
+      rise_refused <= window_rise && !through_go;
 
       // Fetch the next half word in the port's own slot
       if (fetch_turn && fetch_ok) begin
@@ -488,7 +472,6 @@ module egress_mux #(
             tx_append_fcs <= 1'b0;
             id_seen       <= 1'b0;
             through_count <= 11'd0;
-            take_pending  <= 1'b0;
             ct_taken      <= 1'b1;
             through_source <= sched_source;
             expect_id     <= sched_frame_id;

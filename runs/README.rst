@@ -383,6 +383,15 @@ hold repair.
      - 
      - passes on the design, fails on the mutant (free cells 126 of 128 after the drain); 12 of 12 runs pass
      - `bench-06 <bench-06.rst>`_
+   * - bench-07
+     - extra testbench in four states: ct_short_preamble, preambles of 2 to 28 dibits behind a local frame, on release 2.2's select and on the mend
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 82 failures on release 2.2's select (delimiter first, bursts without a delimiter, frames lost); passes on the mend; 13 of 13 runs pass
+     - `bench-07 <bench-07.rst>`_
 
 The die goal of release 2.0, which runs gr-03, gr-04 and so-09 tried and
 missed, has one record of its own across those runs:

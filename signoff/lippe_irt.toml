@@ -20,13 +20,13 @@ figure = "die_area_um2"
 max = 7618000
 
 # Runs of the testbench beside the locked one: counter reads that clear, cut-through preambles and windows, late starts,
-# back-to-back windows, time steps, held remainders and the full address table
+# short incoming preambles, back-to-back windows, time steps, held remainders and the full address table
 [[extra_bench]]
 top = "lippe_irt_extra_tb"
 files = ["tb/irt_frame_pkg.sv", "tb/irt_model.sv", "tb/rmii_phy.sv", "tb/spi_host.sv", "tb/lippe_irt_extra_tb.sv"]
 plusargs = ["+test=read_clear_mode", "+test=read_clear_sum", "+test=read_clear_race", "+test=counter_top", "+test=ct_preamble",
             "+test=ct_window_open", "+test=time_step", "+test=held_remainder", "+test=table_oldest", "+test=ct_late_start",
-            "+test=ct_source_held", "+test=refused_release"]
+            "+test=ct_source_held", "+test=refused_release", "+test=ct_short_preamble"]
 
 # Each mend taken back, and change 2's counter clear with one fault in it, must fail its run of the extra bench
 # The sign-off command runs the extra bench only in its coverage and mutant checks, so the run is the project's
@@ -61,6 +61,12 @@ name = "late_start_unbounded"
 patch = "tests/faults/late_start_unbounded.patch"
 command = "make bench-4state-extra EXTRA_BENCH_RUNS=+test=ct_late_start"
 says = "failed: test=ct_late_start"
+
+[[fault]]
+name = "late_start_restored"
+patch = "tests/faults/late_start_restored.patch"
+command = "make bench-4state-extra EXTRA_BENCH_RUNS=+test=ct_short_preamble"
+says = "failed: test=ct_short_preamble"
 
 [[fault]]
 name = "taken_at_rise"

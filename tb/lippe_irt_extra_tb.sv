@@ -20,6 +20,7 @@ module lippe_irt_extra_tb;
   localparam logic [15:0] A_RED_LEN = 16'h000C;
   localparam logic [15:0] A_CYCLE_BASE_LO = 16'h000D;
   localparam logic [15:0] A_CYCLE_BASE_HI = 16'h000E;
+  localparam logic [15:0] A_LINE_DELAY = 16'h0018;
   localparam logic [15:0] A_CT_WINDOW = 16'h001C;
   localparam logic [15:0] A_HOST_CELLS = 16'h001E;
   localparam logic [15:0] A_COUNTERS = 16'h0020;
@@ -1413,34 +1414,48 @@ module lippe_irt_extra_tb;
   endtask
 
   // Cut-through frames with preambles of several lengths, and frames that arrive while the port ends a local frame
+  // The green phase of 10,000 ns holds the stored frame of the third window.
   task automatic test_ct_preamble();
     int preambles[4] = '{28, 4, 12, 26};
     int late_offsets[4] = '{0, 20, 40, 60};
     byte_queue_t local_frame;
+    logic [31:0] misses_before;
+    logic [31:0] misses;
     step("ct_preamble", "cut-through frames leave with an even count of dibits up to the end of the delimiter, at the fixed latency");
     watchdog_us = $realtime / 1000.0 + 800.0;
-    host_bring_up(24000, 20000, 1);
+    host_bring_up(30000, 20000, 1);
     model.enabled = 0;
     local_frame = make_frame(station(2), station(1), -1, ETHERTYPE_TEST, serial++, 64);
     write_cells(0, 63, local_frame[0:59]);
     host_entry(1, 0, 2000, 16'h8300, 64, 0, 0, 0, 0);
     host_entry(1, 1, 9000, 0, 64, 4, 0, 63, 0);
     host_entry(1, 2, 16000, 16'h8301, 64, 0, 0, 0, 1);
+    host_read(A_COUNTERS + 16'(4 * SCHED_MISS + 1), misses_before);
     write_control(SWITCH_ON);
     line_watch();
     wait_cycle_start();
     for (int cycle = 0; cycle < 4; cycle++) begin
-      realtime start = $realtime;
-      rx_job early = preamble_job(preambles[cycle], 16'h8300, start + 1700.0);
-      rx_job late = preamble_job(28, 16'h8301, start + 9000.0 + 6720.0 - 300.0 + late_offsets[cycle]);
+      realtime start;
+      rx_job early;
+      rx_job late;
+      int missed;
+
+      // Set the cycle's variables at each pass, since a simulator may run a declaration's initializer once
+      start = $realtime;
+      early = preamble_job(preambles[cycle], 16'h8300, start + 1700.0);
+      late = preamble_job(28, 16'h8301, start + 9000.0 + 6720.0 - 300.0 + late_offsets[cycle]);
       step($sformatf("cycle %0d", cycle),
            $sformatf("a frame with %0d preamble dibits in the first window, one that meets the end of the local frame in the third",
                      preambles[cycle]));
       send(early);
       send(late);
+      wait_until(start + 21000.0);
+      host_read(A_COUNTERS + 16'(4 * SCHED_MISS + 1), misses);
+      missed = $isunknown(misses) || $isunknown(misses_before) ? -1 : int'(misses) - int'(misses_before);
+      misses_before = misses;
       wait_cycle_start();
       check_through(early, preambles[cycle], "frame in the window");
-      check_through(late, 28, $sformatf("frame arriving %.0f ns before the local frame's gap ends", 300.0 - late_offsets[cycle]));
+      check_stored(late, start, missed, $sformatf("frame arriving %.0f ns before the local frame's gap ends", 300.0 - late_offsets[cycle]));
     end
     for (int i = 0; i < line_seen[1].size(); i++)
       if (line_seen[1][i].delimiter_end % 2 != 0)
@@ -1607,6 +1622,35 @@ module lippe_irt_extra_tb;
       end
   endfunction
 
+  // Judge a frame of ct_preamble that arrives too early to start at the end of the port's gap: stored and sent once
+  // in the green phase with its bytes, and one miss of its window
+  task automatic check_stored(rx_job job, realtime start, int missed, string what);
+    line_list_t sent = line_range(1, start, $realtime);
+    line_frame found[$];
+    int red_count = 0;
+    foreach (sent[i])
+      if (sent[i].delimiter == SFD && sent[i].bytes == job.data) begin
+        found.push_back(sent[i]);
+        if (sent[i].start < red_fall)
+          red_count++;
+      end
+    if (found.size() == 1 && red_count == 0)
+      $display("  %s: preamble of 28 dibits in, stored and sent in the green phase with %0d dibits to the end of the delimiter, SCHED_MISS[1] +%0d, expected stored with one miss",
+               what, found[0].delimiter_end, missed);
+    else
+      $display("  %s: preamble of 28 dibits in, %0d transmissions with its bytes, %0d of them in the red phase, SCHED_MISS[1] +%0d, expected stored with one miss",
+               what, found.size(), red_count, missed);
+    if (found.size() == 0)
+      model.fail($sformatf("ct_preamble: %s, preamble of 28 dibits, was not forwarded on port 1 with its bytes in either phase", what));
+    else if (found.size() > 1)
+      model.fail($sformatf("ct_preamble: %s, preamble of 28 dibits, left port 1 %0d times", what, found.size()));
+    else if (red_count != 0)
+      model.fail($sformatf("ct_preamble: %s, preamble of 28 dibits, left port 1 in the red phase, where the port cannot start it", what));
+    if (missed != 1)
+      model.fail($sformatf("ct_preamble: %s, SCHED_MISS[1] rose by %0d in the cycle, expected 1 for the window of the stored frame", what,
+                           missed));
+  endtask
+
   // A cut-through frame that arrives while its port ends a local frame, from 300 ns after the gap's end to 900 ns before it.
   // The last point, 1,500 ns before it, starts the preamble before the window opens, so the frame is stored on every release.
   localparam int LATE_CYCLE = 30000;
@@ -1763,6 +1807,7 @@ module lippe_irt_extra_tb;
     int windows[4] = '{1000, 1000, 3200, 3200};
     int first_lengths[4] = '{203, 203, 160, 160};
     int second_early[4] = '{0, 300, 0, 300};
+    bit second_stored[4] = '{0, 1, 0, 1};
     logic [31:0] misses_before;
     logic [31:0] misses;
     step("ct_source_held", "a window that opens while port 3 still forwards the previous entry's frame leaves that frame whole");
@@ -1791,7 +1836,10 @@ module lippe_irt_extra_tb;
       line_frame nearest[2];
       int agree[2];
       line_list_t sent;
+      line_frame first_sent;
       int missed;
+      int misses_expected;
+      string frame_what;
       string what;
 
       // Set the case's variables at each pass, since a simulator may run a declaration's initializer once
@@ -1802,9 +1850,10 @@ module lippe_irt_extra_tb;
       what = $sformatf("ct_source_held: case %0d", c);
 
       // Send the first frame 210 ns after its planned time and the second at or before its own
-      step($sformatf("case %0d", c), $sformatf("CT_WINDOW %0d, %0d bytes from port 0 at %0d ns, %0d bytes from port 1 at %0d ns",
+      step($sformatf("case %0d", c), $sformatf("CT_WINDOW %0d, %0d bytes from port 0 at %0d ns, %0d bytes from port 1 at %0d ns, %s",
                                               windows[c], first_lengths[c], HELD_FIRST_SEND + HELD_FIRST_LATE, HELD_SECOND_LENGTH,
-                                              second_send - second_early[c]));
+                                              second_send - second_early[c],
+                                              second_stored[c] ? "the second stored" : "both cut through"));
       jobs[0] = make_ct_job(0, 3, HELD_FIRST_ID, first_lengths[c], start + HELD_FIRST_SEND + HELD_FIRST_LATE);
       jobs[1] = make_ct_job(1, 3, HELD_SECOND_ID, HELD_SECOND_LENGTH, start + second_send - second_early[c]);
       foreach (jobs[k])
@@ -1822,7 +1871,8 @@ module lippe_irt_extra_tb;
       foreach (agree[k])
         agree[k] = -1;
       foreach (sent[i]) begin
-        bit known = 0;
+        bit known;
+        known = 0;
         if (sent[i].delimiter != SFD)
           model.fail($sformatf("%s, port 3 sent a burst without a delimiter (%s)", what, line_text(sent[i])));
         foreach (jobs[k])
@@ -1843,20 +1893,26 @@ module lippe_irt_extra_tb;
       line_quiet(what, 3, start, $realtime);
 
       // Place the second frame's arrival against the end of the gap behind the whole first frame, from its tx_en rise
-      begin
-        line_frame first_sent = exact[0] != null ? exact[0] : nearest[0];
-        if (first_sent != null)
-          $display("  frame 0x%04x arrived %.0f ns before port 3's gap behind the whole frame 0x%04x ends", HELD_SECOND_ID,
-                   line_rise(first_sent) + 20.0 * (first_sent.delimiter_end + 4 * jobs[0].data.size()) + GAP_BYTES * BYTE_NS -
-                   jobs[1].start_time, HELD_FIRST_ID);
-      end
+      first_sent = exact[0] != null ? exact[0] : nearest[0];
+      if (first_sent != null)
+        $display("  frame 0x%04x arrived %.0f ns before port 3's gap behind the whole frame 0x%04x ends", HELD_SECOND_ID,
+                 line_rise(first_sent) + 20.0 * (first_sent.delimiter_end + 4 * jobs[0].data.size()) + GAP_BYTES * BYTE_NS -
+                 jobs[1].start_time, HELD_FIRST_ID);
 
       // Judge both frames: whole, in the red phase, at the fixed latency
+      // A second frame that comes 300 ns early is detected before the last four dibits of port 3's gap, so it
+      // must be stored and sent in the green phase instead, with one miss of its window.
       if (red_fall < start)
         model.fail($sformatf("%s, no end of the red phase seen in the cycle", what));
       foreach (jobs[k]) begin
-        string frame_what = $sformatf("%s, the %0d-byte frame from port %0d", what, jobs[k].data.size(), jobs[k].port);
-        if (exact[k] != null) begin
+        frame_what = $sformatf("%s, the %0d-byte frame from port %0d", what, jobs[k].data.size(), jobs[k].port);
+        if (exact[k] != null && k == 1 && second_stored[c]) begin
+          $display("  frame 0x%04x: %0d of %0d bytes, good FCS, %0d dibits to the end of the delimiter, sent in the %s phase, expected stored for the green phase",
+                   HELD_SECOND_ID, exact[k].bytes.size(), jobs[k].data.size(), exact[k].delimiter_end,
+                   exact[k].start >= red_fall ? "green" : "red");
+          if (exact[k].start < red_fall)
+            model.fail($sformatf("%s left port 3 in the red phase, although it came before the last four dibits of the gap", frame_what));
+        end else if (exact[k] != null) begin
           $display("  frame 0x%04x: %0d of %0d bytes, good FCS, %0d dibits to the end of the delimiter, latency %.1f ns", k == 0 ?
                    HELD_FIRST_ID : HELD_SECOND_ID, exact[k].bytes.size(), jobs[k].data.size(), exact[k].delimiter_end,
                    through_latency(jobs[k], exact[k]));
@@ -1864,7 +1920,8 @@ module lippe_irt_extra_tb;
           if (exact[k].start >= red_fall)
             model.fail($sformatf("%s left port 3 in the green phase", frame_what));
         end else if (nearest[k] != null) begin
-          string check_sequence = "bad";
+          string check_sequence;
+          check_sequence = "bad";
           if (fcs_ok(nearest[k].bytes))
             check_sequence = "good";
           $display("  frame 0x%04x: %0d bytes sent, the first %0d of the %0d as received, FCS %s, %0d dibits to the end of the delimiter, latency %.1f ns",
@@ -1877,9 +1934,225 @@ module lippe_irt_extra_tb;
           model.fail($sformatf("%s did not leave port 3", frame_what));
         end
       end
-      if (missed != 0)
-        model.fail($sformatf("%s, SCHED_MISS[3] rose by %0d in the cycle, expected 0 with a frame in each window", what, missed));
+      misses_expected = second_stored[c] ? 1 : 0;
+      $display("  SCHED_MISS[3] +%0d, expected %0d", missed, misses_expected);
+      if (missed != misses_expected)
+        model.fail($sformatf("%s, SCHED_MISS[3] rose by %0d in the cycle, expected %0d", what, missed, misses_expected));
     end
+  endtask
+
+  // Cut-through frames with short preambles on the cycles of ct_late_start, from port 2 to port 3
+  localparam int SHORT_SOURCE = 2;
+  localparam int SHORT_EGRESS = 3;
+  localparam logic [15:0] SHORT_FRAME_ID = 16'h8600;
+
+  typedef int point_list_t[$];
+
+  // Cut-through frame with a preamble of a given number of 01 dibits, built as preamble_job builds it
+  function automatic rx_job short_preamble_job(int preamble, int length, realtime not_before);
+    rx_job job = make_ct_job(SHORT_SOURCE, SHORT_EGRESS, SHORT_FRAME_ID, length, not_before);
+    byte_queue_t wire_bytes;
+    if (preamble % 4 == 2)
+      wire_bytes.push_back(8'h50);
+    repeat (preamble / 4) wire_bytes.push_back(PREAMBLE);
+    wire_bytes.push_back(SFD);
+    foreach (job.data[i]) wire_bytes.push_back(job.data[i]);
+    job.wire_bytes = wire_bytes;
+    return job;
+  endfunction
+
+  // Points near release 2.2's failures, by preamble
+  function automatic point_list_t short_release_points(int preamble);
+    point_list_t points;
+    case (preamble)
+      12: points = '{334, 363, 384, 395};
+      20: points = '{511, 535, 588, 608};
+      24: points = '{563, 615, 632, 655};
+      26: points = '{637, 656, 699};
+      default: points = {};
+    endcase
+    return points;
+  endfunction
+
+  task automatic test_ct_short_preamble();
+    int preambles[9] = '{2, 4, 6, 12, 12, 20, 24, 26, 28};
+    int line_delays[9] = '{0, 0, 0, 0, 350, 0, 0, 0, 0};
+    int lengths[9] = '{64, 69, 75, 81, 96, 87, 92, 97, 103};
+    int band_points[8] = '{-40, 20, 80, 120, 140, 160, 180, 200};
+    int ports[2] = '{SHORT_SOURCE, SHORT_EGRESS};
+    logic [31:0] ports_on = 32'h0000_00C0;  // port_en of ports 2 and 3
+    int cycle_group[$];
+    int cycle_offset[$];
+    point_list_t release_points;
+    byte_queue_t local_frame;
+    logic [31:0] misses_before;
+    logic [31:0] misses;
+    logic [31:0] drops_before[2];
+    logic [31:0] data;
+    int red_count = 0;
+    int green_count = 0;
+
+    // List every group's points: after the gap's end, in the band, just past it, release 2.2's failures and 890 ns
+    foreach (preambles[g]) begin
+      foreach (band_points[i]) begin
+        cycle_group.push_back(g);
+        cycle_offset.push_back(band_points[i]);
+      end
+      release_points = short_release_points(preambles[g]);
+      foreach (release_points[i]) begin
+        cycle_group.push_back(g);
+        cycle_offset.push_back(release_points[i]);
+      end
+      cycle_group.push_back(g);
+      cycle_offset.push_back(890);
+    end
+
+    step("ct_short_preamble", "a frame that meets the last dibits of port 3's gap starts when the gap ends, an earlier one is stored");
+    watchdog_us = $realtime / 1000.0 + 400.0 + cycle_group.size() * LATE_CYCLE / 1000.0;
+    host_bring_up(LATE_CYCLE, LATE_RED, 1);
+    model.enabled = 0;
+    local_frame = make_frame(station(SHORT_SOURCE), station(SHORT_EGRESS), -1, ETHERTYPE_TEST, serial++, 64);
+    write_cells(0, 63, local_frame[0:59]);
+    host_entry(SHORT_EGRESS, 0, LATE_LOCAL, 0, 64, 4, 0, 63, 0);
+    host_entry(SHORT_EGRESS, 1, LATE_SEND, SHORT_FRAME_ID, lengths[0], SHORT_SOURCE, 0, 0, 1);
+    host_write(A_LINE_DELAY + 16'(SHORT_EGRESS), line_delays[0]);
+
+    // Learn port 3's station with the timer stopped, so that a stored frame has its port
+    host_write(A_CONTROL, 32'h0000_0001 | ports_on);
+    line_watch();
+    send(make_job(SHORT_EGRESS, 48'hFFFF_FFFF_FFFF, -1, 64));
+    wait_delivered(30000.0);
+    #(10000.0);
+    foreach (ports[k])
+      host_read(A_COUNTERS + 16'(4 * DROPS + ports[k]), drops_before[k]);
+    write_control(32'h0000_0007 | ports_on);
+
+    // Take the miss count in a cycle without a frame
+    wait_cycle_start();
+    wait_until($realtime + LATE_RED + 2000.0);
+    host_read(A_COUNTERS + 16'(4 * SCHED_MISS + SHORT_EGRESS), misses_before);
+    line_watch();
+    wait_cycle_start();
+
+    foreach (cycle_group[c]) begin
+      realtime start;
+      realtime gap_end;
+      realtime lead;
+      realtime x;
+      realtime latency;
+      rx_job job;
+      line_list_t sent;
+      line_frame carried[$];
+      int group;
+      int locals;
+      int missed;
+      string expected;
+      string what;
+
+      // Set the cycle's variables at each pass, since a simulator may run a declaration's initializer once
+      start = $realtime;
+      group = cycle_group[c];
+      lead = preambles[group] % 4 == 2 ? 40.0 : 0.0;
+      carried.delete();
+      locals = 0;
+      if (c == 0 || cycle_group[c - 1] != group) begin
+        step($sformatf("preamble %0d", preambles[group]),
+             $sformatf("%0d preamble dibits, %0d bytes, LINE_DELAY %0d ns, the first 01 dibit x ns before port %0d's gap ends",
+                       preambles[group], lengths[group], line_delays[group], SHORT_EGRESS));
+        $display("  x (ns)  expected  left in   preamble out  dibits to delimiter end  latency (ns)  misses");
+      end
+
+      // Place the first 01 dibit from the local frame's tx_en rise; a leading nibble of 00 comes 40 ns ahead of it
+      while (tx_rise[SHORT_EGRESS] < start && $realtime < start + LATE_LOCAL + 1000.0)
+        @(posedge clk);
+      if (tx_rise[SHORT_EGRESS] < start) begin
+        model.fail($sformatf("ct_short_preamble: port %0d sent no local frame by %0d ns into the cycle", SHORT_EGRESS, LATE_LOCAL + 1000));
+        gap_end = start + LATE_SEND - line_delays[group];
+      end else
+        gap_end = tx_rise[SHORT_EGRESS] + LATE_WIRE;
+      job = short_preamble_job(preambles[group], lengths[group], gap_end - cycle_offset[c] - 10.0 - lead);
+      send(job);
+
+      // Write the next group's entry and line delay in the red phase, after this window has closed
+      if (c + 1 < cycle_group.size() && cycle_group[c + 1] != group) begin
+        wait_until(start + LATE_SEND + 2300.0);
+        if (lengths[cycle_group[c + 1]] != lengths[group])
+          host_entry(SHORT_EGRESS, 1, LATE_SEND, SHORT_FRAME_ID, lengths[cycle_group[c + 1]], SHORT_SOURCE, 0, 0, 1);
+        if (line_delays[cycle_group[c + 1]] != line_delays[group])
+          host_write(A_LINE_DELAY + 16'(SHORT_EGRESS), line_delays[cycle_group[c + 1]]);
+      end
+      wait_until(start + LATE_RED + 2000.0);
+      host_read(A_COUNTERS + 16'(4 * SCHED_MISS + SHORT_EGRESS), misses);
+      wait_cycle_start();
+
+      // Sort the cycle's transmissions on port 3
+      x = gap_end - job.start_time - lead;
+      what = $sformatf("ct_short_preamble: preamble %0d, LINE_DELAY %0d, x = %.0f ns", preambles[group], line_delays[group], x);
+      expected = x <= 100.0 ? "red" : x >= 200.0 ? "green" : "either";
+      missed = $isunknown(misses) || $isunknown(misses_before) ? -1 : int'(misses) - int'(misses_before);
+      misses_before = misses;
+      sent = line_range(SHORT_EGRESS, start, $realtime);
+      foreach (sent[k])
+        if (sent[k].delimiter != SFD)
+          model.fail($sformatf("%s, port %0d sent a burst without a delimiter (%s)", what, SHORT_EGRESS, line_text(sent[k])));
+        else if (sent[k].bytes == local_frame)
+          locals++;
+        else if (sent[k].bytes == job.data)
+          carried.push_back(sent[k]);
+        else
+          model.fail($sformatf("%s, port %0d sent an unexpected frame (%s, the first %0d bytes as the frame from port %0d)", what,
+                               SHORT_EGRESS, line_text(sent[k]), line_agree(sent[k], job.data), SHORT_SOURCE));
+      if (locals != 1)
+        model.fail($sformatf("%s, port %0d sent its local frame %0d times in the cycle", what, SHORT_EGRESS, locals));
+      line_quiet(what, SHORT_EGRESS, start, $realtime);
+
+      // Judge the frame: started at the gap's end in the red phase, or stored and sent in the green phase with one miss
+      if (red_fall < start) begin
+        model.fail($sformatf("%s, no end of the red phase seen in the cycle", what));
+        $display("  %6.0f  %-8s  -", x, expected);
+      end else if (carried.size() == 0) begin
+        model.fail($sformatf("%s, the frame from port %0d did not reach port %0d whole, in neither phase (SCHED_MISS[%0d] +%0d)", what,
+                             SHORT_SOURCE, SHORT_EGRESS, SHORT_EGRESS, missed));
+        $display("  %6.0f  %-8s  lost      -             -                        -             %0d", x, expected, missed);
+      end else if (carried.size() > 1) begin
+        model.fail($sformatf("%s, the frame from port %0d reached port %0d %0d times", what, SHORT_SOURCE, SHORT_EGRESS,
+                             carried.size()));
+        $display("  %6.0f  %-8s  %0d times   -             -                        -             %0d", x, expected, carried.size(),
+                 missed);
+      end else if (carried[0].start < red_fall) begin
+        red_count++;
+        latency = through_latency(job, carried[0]);
+        $display("  %6.0f  %-8s  red       %2d            %2d                       %5.1f         %0d", x, expected,
+                 carried[0].delimiter_at, carried[0].delimiter_end, latency, missed);
+        judge_through(what, job, carried[0]);
+        if (carried[0].delimiter_at < preambles[group])
+          model.fail($sformatf("%s, port %0d sends %0d preamble dibits ahead of the delimiter, fewer than the %0d that came in", what,
+                               SHORT_EGRESS, carried[0].delimiter_at, preambles[group]));
+        if (missed != 0)
+          model.fail($sformatf("%s, the window took the frame in the red phase, but SCHED_MISS[%0d] rose by %0d", what, SHORT_EGRESS,
+                               missed));
+        if (x >= 200.0)
+          model.fail($sformatf("%s, the frame was started late in the red phase, where the rule stores it", what));
+      end else begin
+        green_count++;
+        $display("  %6.0f  %-8s  green     %2d            %2d                       stored        %0d", x, expected,
+                 carried[0].delimiter_at, carried[0].delimiter_end, missed);
+        if (missed != 1)
+          model.fail($sformatf("%s, the frame left port %0d in the green phase, but SCHED_MISS[%0d] rose by %0d, expected 1", what,
+                               SHORT_EGRESS, SHORT_EGRESS, missed));
+        if (x <= 100.0)
+          model.fail($sformatf("%s, the frame was stored, where the rule starts it when the gap ends", what));
+      end
+    end
+
+    // A frame that the port does not start is stored, not dropped
+    foreach (ports[k]) begin
+      host_read(A_COUNTERS + 16'(4 * DROPS + ports[k]), data);
+      if (data !== drops_before[k])
+        model.fail($sformatf("ct_short_preamble: DROPS[%0d] reads %0d after the sweep, %0d before it", ports[k], data,
+                             drops_before[k]));
+    end
+    $display("  %0d frames cut through in the red phase, %0d stored and sent in the green phase", red_count, green_count);
   endtask
 
   // Judge the cycle starts after a change: at most one before the first start of the grid after the change, then
@@ -2321,6 +2594,7 @@ module lippe_irt_extra_tb;
       "ct_window_open": test_ct_window_open();
       "ct_late_start": test_ct_late_start();
       "ct_source_held": test_ct_source_held();
+      "ct_short_preamble": test_ct_short_preamble();
       "time_step": test_time_step();
       "held_remainder": test_held_remainder();
       "table_oldest": test_table_oldest();
