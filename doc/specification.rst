@@ -1757,10 +1757,12 @@ Every macro has its pins on one long edge, which faces a channel of logic.
 Each macro keeps a 10 um halo, and 20 um along its pin edge. The centre
 channel has no rows beside the schedule and descriptor SRAMs, and three
 85 um squares outside each inner macro corner are held to 20% cell density
-(75 um and 30% up to release 2.0, runs gr-05). Global placement aims at a
-density of 0.48 and pads the cells of the cycle timer and the host
-registers, whose buses reach every port, by two sites on each side (run
-gr-06). Without the rows' and corners' measures the global route ran 198 tracks over the adjusted capacity, 152
+(75 um and 30% up to release 2.0, runs gr-05). The inner 200 um of each
+north channel, through whose ends every bus of a north frame bank leaves, is
+held to 30% (run gr-07). Global placement aims at a density of 0.48 and pads
+the cells of the cycle timer and the host registers, whose buses reach every
+port, by three sites on each side (two in release 2.2, runs gr-06 and
+gr-07). Without the rows' and corners' measures the global route ran 198 tracks over the adjusted capacity, 152
 of them on Metal2 in the centre channel, where the grid's via stacks take half
 the vertical tracks of a gcell (run gr-01). The stacks from the rails to the
 TopMetal1 straps are held to three cuts across, which returns about half of

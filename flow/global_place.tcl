@@ -40,6 +40,40 @@ foreach inst [find_macros] {
 }
 log_step "$zones corner zones held to a cell density of $corner_density%"
 
+# Thin out the inner ends of the north channels
+# Each frame bank's pins face the channel above its schedule SRAM, so the bank's buses leave
+# the channel through its two ends, and the inner end also takes the wires between the north
+# lanes and the centre. Cells crowded there took global routing over the adjusted capacity.
+set mouths 0
+set macros [find_macros]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set depth [to_dbu $mouth_zone]
+foreach lower $macros {
+  foreach upper $macros {
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    set gap [expr {[$high yMin] - [$low yMax]}]
+    set left [expr {max([$low xMin], [$high xMin])}]
+    set right [expr {min([$low xMax], [$high xMax])}]
+    if {$gap <= 0 || $gap > [to_dbu [expr {$macro_channel_north + 1.0}]] || $right <= $left} {
+      continue
+    }
+    if {[$low yMax] < ([$core yMin] + [$core yMax]) / 2} {
+      continue
+    }
+    if {abs($right - $centre_x) < abs($left - $centre_x)} {
+      set x0 [expr {$right - $depth}]
+      set x1 $right
+    } else {
+      set x0 $left
+      set x1 [expr {$left + $depth}]
+    }
+    create_blockage -region [list [to_um $x0] [to_um [$low yMax]] [to_um $x1] [to_um [$high yMin]]] -max_density $mouth_density
+    incr mouths
+  }
+}
+log_step "$mouths north channel ends held to a cell density of $mouth_density%"
+
 # Pad the cells of the modules whose buses reach every port
 set padded {}
 foreach inst [$block getInsts] {

@@ -203,11 +203,18 @@ set place_density 0.48
 # the corners at 75 um and 30%, and 0 to 1 at 85 um and 20% (runs/gr-05.rst).
 set corner_zone 85
 set corner_density 20
+# The inner end of each north channel, this far into the channel, is held to this cell density, in
+# percent. Every bus of a north frame bank leaves its channel through the ends, and the inner end
+# also takes the north lanes' wires to the centre. With the corner squares alone, release 2.3's
+# netlist crowded one inner end or the other and overflowed by 115 to 570 tracks (runs/gr-07.rst).
+set mouth_zone 200
+set mouth_density 30
 # Sites of padding on each side of the cells of the modules below, during global placement. Their buses
 # reach every port, and packed at the target density the timer and host registers took the mouth of the
-# north-west channel 1,300 tracks over the adjusted capacity at global routing (runs/gr-06.rst).
+# north-west channel 1,300 tracks over the adjusted capacity at global routing (runs/gr-06.rst). Three
+# sites rather than two, with the channel ends held, kept them in the east strip (runs/gr-07.rst).
 set wide_modules {u_core.u_cycle_timer u_core.u_host_regs}
-set wide_module_padding 2
+set wide_module_padding 3
 set place_utilization_max 0.65
 
 # Picture

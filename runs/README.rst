@@ -392,6 +392,15 @@ hold repair.
      - 
      - 82 failures on release 2.2's select (delimiter first, bursts without a delimiter, frames lost); passes on the mend; 13 of 13 runs pass
      - `bench-07 <bench-07.rst>`_
+   * - gr-07
+     - release 2.3 through the reference stage: release 2.2's placement settings and four trials
+     - +0.367 (2.2's settings), +0.563 (taken), slow, reference stage
+     - 0
+     - +0.292 (taken)
+     - 560, 566 / 568, 569 with 2.2's settings; 0, 1 / 0, 1 taken
+     - 0 router violations
+     - 61,273 synthesized; 52.9% at the start
+     - `gr-07 <gr-07.rst>`_
 
 The die goal of release 2.0, which runs gr-03, gr-04 and so-09 tried and
 missed, has one record of its own across those runs:
