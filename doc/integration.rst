@@ -253,7 +253,7 @@ Memory test
 Scan test
 ---------
 
-.. list-table:: Scan chains (final netlist of run so-12)
+.. list-table:: Scan chains (final netlist of run so-13)
    :header-rows: 1
 
    * - Chain
@@ -263,19 +263,19 @@ Scan test
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 4,084
+     - 4,078
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 4,084
+     - 4,078
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 4,084
+     - 4,078
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 4,084
+     - 4,078
 
 To enter scan test, set ``test_mode`` to 1 and hold ``bist_en`` at 0. Shift
 with ``scan_en`` at 1 and ``clk`` at 25 MHz or less, and capture with
@@ -287,8 +287,8 @@ with the reference scheme, so take them from the scan chain report of the
 release database. Make capture patterns from the netlist of the release you
 test: release 1.1 keeps the chains of release 1.0, but the lowest bit of each
 event counter captures differently where a clear meets a count, and release
-2.0, 2.1 and 2.2 are each laid out afresh, so their chains and their order
-are their own. ``READ_CLEAR`` is a scan register like every other from
+2.0, 2.1, 2.2 and 2.3 are each laid out afresh, so their chains and their
+order are their own. ``READ_CLEAR`` is a scan register like every other from
 release 2.1 on.
 
 In normal operation tie ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and

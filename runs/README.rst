@@ -8,7 +8,7 @@ back end's extracted report; none of them is a sign-off figure unless the row
 says so. ``runs/signoff.csv`` holds the main figures that the sign-off
 command's record check compares with; it is written by
 ``signoff run signoff/lippe_irt.toml --record``, last in the whole release run
-so-12 (``make signoff SIGNOFF_ARGS=--record``) on its own views. Hold at placement is before the clock tree and before
+so-13 (``make signoff SIGNOFF_ARGS=--record``) on its own views. Hold at placement is before the clock tree and before
 hold repair.
 
 .. list-table::
@@ -401,6 +401,24 @@ hold repair.
      - 0 router violations
      - 61,273 synthesized; 52.9% at the start
      - `gr-07 <gr-07.rst>`_
+   * - so-13
+     - make signoff SIGNOFF_ARGS=--record at 103293e: release 2.3 built and signed off, SIGNOFF OPEN 28 passed, open routing and goals, faults 19 of 19, record written; own checks pass but the overflow check (1 track)
+     - +0.678 / +0.603 / +0.603 func, +0.833 shift (slow / typ / fast), sign-off
+     - 0
+     - +0.081 (fast), sign-off
+     - 0, 1 / 0, 1
+     - DRC 3 of 3, LVS 25 of 25
+     - 61,273 synthesized; 52.9% at the start
+     - `so-13 <so-13.rst>`_
+   * - gl-02
+     - the extra testbench on so-13's final netlist (make bench-extra-netlist), and on so-12's as its bad input
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13 of 13 runs pass; on so-12's netlist ct_short_preamble, ct_preamble and ct_source_held fail
+     - `gl-02 <gl-02.rst>`_
 
 The die goal of release 2.0, which runs gr-03, gr-04 and so-09 tried and
 missed, has one record of its own across those runs:

@@ -10,52 +10,53 @@ and sent by priority, with IEEE 802.3br fragments across the red boundary. A
 host configures the chip over SPI and reads 20 event counters, which can
 clear when read.
 
-![Layout of release 2.2: pad ring, eight SRAMs, standard cells, fill](doc/layout.png)
+![Layout of release 2.3: pad ring, eight SRAMs, standard cells, fill](doc/layout.png)
 
-The picture is drawn by `flow/picture.tcl` from release 2.2's routed
-database (run so-12): pad ring, the eight SRAMs, the standard cells in grey,
+The picture is drawn by `flow/picture.tcl` from release 2.3's routed
+database (run so-13): pad ring, the eight SRAMs, the standard cells in grey,
 and the centre-channel keep-outs beside the schedule and descriptor SRAMs in
 black. The chip is flat, so its sign-off timing is its flat timing.
 
-## Targets of release 2.2
+## Targets of release 2.3
 
-Figures of release 2.2, run so-12 (`make signoff SIGNOFF_ARGS=--record` from
-a clean clone of design commit bffa18e), unless the row says otherwise.
+Figures of release 2.3, run so-13 (`make signoff SIGNOFF_ARGS=--record` from
+a clean clone of design commit 103293e), unless the row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000, port 0 receive (all eight directions 8.000 on release 2.0's RTL, bench-03) | testbench `+test=workload`, so-12 | met |
-| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through`, so-12 | met |
-| Planned size | about 32,000 cells; QUEUES 2 to 8 | 61,517 cells at QUEUES 2 | so-12 | over the estimate; QUEUES at its smallest |
-| Die area | at most 8,962,600 um2 (outline fixed at RTL freeze) | 8,962,599 um2 (2,993.76 um square), 53.0% of the core at the start | so-12 | met |
+| Line rate, slowest port direction | at most 8.0 core cycles per byte | 8.000, port 0 receive (all eight directions 8.000 on release 2.0's RTL, bench-03) | testbench `+test=workload`, so-13 | met |
+| Cut-through latency | at most 21 core cycles | 14.5, the same for every frame | testbench `+test=workload`, `+test=cut_through`, so-13 | met |
+| Planned size | about 32,000 cells; QUEUES 2 to 8 | 61,273 cells at QUEUES 2 | so-13 | over the estimate; QUEUES at its smallest |
+| Die area | at most 8,962,600 um2 (outline fixed at RTL freeze) | 8,962,599 um2 (2,993.76 um square), 52.9% of the core at the start | so-13 | met |
 | Die area of release 2.0 and later | at most 7,618,000 um2 (85% of release 1.0's) | 8,962,599 um2; best layout of release 2.0's function 7,572,623 um2 on a square die, 1 to 4 tracks of global route overflow | gr-03, gr-04, so-09 | missed, in `tb/pending` (`runs/die_goal.rst`) |
-| Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.607 / +0.536 / +0.543 ns (the transmit pins); shift +0.281 / +3.552 / +5.294 ns (`sync_cycle`'s budget at slow) | so-12 | met |
-| Hold with 5% OCV, every mode (slow / typical / fast) | closed | every mode +0.272 / +0.122 / +0.041 ns | so-12 | met |
-| Recovery and removal | closed | recovery +0.991 ns (slow, the SPI arm flag's release), removal +0.279 ns (fast, port 2's capture registers) | so-12 | met |
-| RMII receive and transmit against the forwarded references | closed at every corner | receive setup +2.741 ns (slow, +4.573 fast), hold +2.870 ns (fast); transmit setup +0.607 / +0.543 ns, hold +0.641 / +1.429 ns (slow / fast) | so-12 | met |
-| SPI port budget and first transfer after reset | closed; first SCK rise at least 5 ns after the sixth edge | MOSI setup +1.614 ns (fast), MISO hold +2.097 ns (fast); the arm flag's release within its 5 ns bound with +0.991 ns (slow) | so-12, `make check-spi-release` | met |
-| Core clock insertion delay | at most 3.5 ns from the pad | 2.775 ns to the latest register | so-12 views, own check | met |
-| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.43%, VSS 0.35% at 95.8 mW | so-12 | met |
-| Supply current density | under 70% of the DC EM limit at 125 C | 25.0% at worst (Metal1, VDD) | so-12 currents, own check | met |
-| Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28 | so-12 | met |
-| Antennas | clean | 0 nets; the command notes that the inputs of the bond pads and of sg13g2_IOPadOut30mA, whose LEF has no gate area, are not checked | so-12 | met |
-| DRC and LVS with seal ring and fill, no waiver | clean | LVS 25 of 25; DRC 3 of 3, no marker counted (1,014 Pad.fR markers inside the pad cells noted by the command) | so-12 | met |
-| Global route overflow | none before detailed routing | 0 and 0 in the global-route stage, 2 and 0 in the reference stage; detailed routing starts from the second route at 0 and ends with no violation | so-12 layout, `make check-route-overflow` | missed by 2 tracks, in `tb/pending` (`runs/gr-06.rst`) |
-| Decap | at least 60% of free core row area | 63.6% | so-12 views, own check | met |
-| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.84%, farthest 184 um | so-12 views, own check | met |
-| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,084 each) | so-12 views, own check | met |
-| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-12 views, own check | met |
-| Four-state run | every bench run on the RTL in four states | 10 of 10 runs of the locked testbench and 11 of 11 of the extra testbench (12 of 12 with `refused_release`, bench-06) | `make bench-4state`, `make bench-4state-extra` in CI at bffa18e | met |
-| Cells within the locked ceiling | at most 1.5 times the planned cells | 2 of 2 | so-12 | met |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-12, own check | open (tool) |
+| Setup with 5% OCV, every mode (slow / typical / fast) | closed | func and bist +0.678 / +0.603 / +0.603 ns (the transmit pins); shift +0.833 / +3.949 / +5.559 ns (`sync_cycle`'s budget at slow) | so-13 | met |
+| Hold with 5% OCV, every mode (slow / typical / fast) | closed | every mode +0.240 / +0.157 / +0.081 ns | so-13 | met |
+| Recovery and removal | closed | recovery +0.551 ns (slow, the cycle timer's `sync_red` register), removal +0.253 ns (fast, port 1's capture registers) | so-13 | met |
+| RMII receive and transmit against the forwarded references | closed at every corner | receive setup +2.691 ns (slow, +4.559 fast), hold +2.803 ns (fast); transmit setup +0.678 / +0.603 ns, hold +0.446 / +1.364 ns (slow / fast) | so-13 | met |
+| SPI port budget and first transfer after reset | closed; first SCK rise at least 5 ns after the sixth edge | MOSI setup +1.627 ns (fast), MISO hold +2.211 ns (fast); the arm flag's release within its 5 ns bound with +0.905 ns (slow) | so-13, `make check-spi-release` | met |
+| Core clock insertion delay | at most 3.5 ns from the pad | 2.427 ns to the latest register | so-13 views, own check | met |
+| Static IR drop per core rail | 2% at 1.25 times the peak workload power, so 1.6% at its own power | VDD 0.49%, VSS 0.34% at 95.8 mW | so-13 | met |
+| Supply current density | under 70% of the DC EM limit at 125 C | 21.1% at worst (Metal1, VSS) | so-13 currents, own check | met |
+| Electrical limits | Liberty and SDC, board load 10 pF | 28 of 28 | so-13 | met |
+| Antennas | clean | 0 nets; the command notes that the inputs of the bond pads and of sg13g2_IOPadOut30mA, whose LEF has no gate area, are not checked | so-13 | met |
+| DRC and LVS with seal ring and fill, no waiver | clean | LVS 25 of 25; DRC 3 of 3, no marker counted (1,014 Pad.fR markers inside the pad cells noted by the command) | so-13 | met |
+| Global route overflow | none before detailed routing | 0 and 1 in the global-route stage, 0 and 1 in the reference stage; detailed routing starts from the second route and ends with no violation | so-13 layout, `make check-route-overflow` | missed by 1 track, in `tb/pending` (`runs/gr-07.rst`) |
+| Decap | at least 60% of free core row area | 63.5% | so-13 views, own check | met |
+| Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.84%, farthest 179 um | so-13 views, own check | met |
+| Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,078 each) | so-13 views, own check | met |
+| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-13 views, own check | met |
+| Four-state run | every bench run on the RTL in four states | 10 of 10 runs of the locked testbench and 13 of 13 of the extra testbench | `make bench-4state`, `make bench-4state-extra` in CI at 103293e | met |
+| Cells within the locked ceiling | at most 1.5 times the planned cells | 2 of 2 | so-13 | met |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-13, own check | open (tool) |
 
 `doc/signoff.rst` gives every target with its check, figure and state, and
-`doc/pad_list.rst` the pad list, both generated from so-12.
+`doc/pad_list.rst` the pad list, both generated from so-13.
 
 ## Releases
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
+| 2.3 | this release's commit (see `runs/release-2.3.rst`); design commit 103293e | so-13, `make signoff SIGNOFF_ARGS=--record` from a clean clone at 103293e | SIGNOFF OPEN: 28 passed, none failed; faults 19 of 19; record written; the project's checks pass but the route overflow check | `route_overflow`, 1 track in two global routes (`tb/pending`); `routing:top_layer`, a `tool:` row whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
 | 2.2 | 64ff7eb (see `runs/release-2.2.rst`); design commit bffa18e | so-12, `make signoff SIGNOFF_ARGS=--record` from a clean clone at bffa18e | SIGNOFF OPEN: 28 passed, none failed; faults 18 of 18; record written; the project's checks pass but the route overflow check | `route_overflow`, 2 tracks in one global route (`tb/pending`); `routing:top_layer`, a `tool:` row whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
 | 2.1 | 8fb1854 (see `runs/release-2.1.rst`); design commit 5326783 | so-11, `make signoff SIGNOFF_ARGS=--record` from a clean clone at 5326783 | SIGNOFF OPEN: 28 passed, none failed; faults 15 of 15; record written; the project's checks pass but the route overflow check | `route_overflow`, 1 track in one global route (`tb/pending`); `routing:top_layer`, a `tool:` row whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
 | 3.0 candidate | adedc8d, not cut | so-09, `make signoff` at 24500d2 | SIGNOFF FAIL: DRC fill density on the smaller die, the die goal row, the record | the global route gate, 1 to 4 tracks over (`runs/gr-04.rst`, `runs/die_goal.rst`). Not signed off. |
@@ -75,42 +76,41 @@ signoff-eco2`, `make eco2-handoff RUN=NAME`). The square-die candidate is
 built with `make signoff` at adedc8d; its findings stand in the
 specification, section "Findings of the square-die candidate".
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is release 2.1 with two cut-through mends, synthesized and laid
-out anew in the same outline (design review, C23 and C24).
+Release 2.3 is release 2.2 with one cut-through mend, synthesized and laid
+out anew in the same outline (design review, C25).
 
-- A frame that comes while its port still ends the previous frame is held
-  with its window open and starts late at the incoming frame's nibble
-  position, at most 52 core cycles after its preamble is detected, so one
-  preamble nibble leads its delimiter. A frame that the port cannot start so
-  is stored and forwarded in the green phase, and its window counts a miss
-  (specification, "Red phase").
-- A frame that a window takes keeps its receive port as its source to its
-  last byte, also when the next entry's window opens on another port while it
-  is sent; a frame that rises in that window meanwhile starts late.
-- Placement pads the cells of the cycle timer and the host registers by two
-  sites a side, which keeps the larger netlist's global routes within 2
-  tracks of the adjusted capacity (`runs/gr-06.rst`).
-- The interface's `TX_FRAMES` and `START_LEAD` rows say when a fragmented
-  frame counts and in which phases starts are issued.
+- A cut-through frame starts only when its rise is taken, with the port idle
+  or in the last four dibits of its gap, where the start waits for the gap's
+  end. Its outgoing preamble is then never shorter than the incoming one,
+  whatever the incoming length, and frames at line rate still follow each
+  other. A frame that rises earlier, while the port still sends or has more
+  of its gap left, is stored and forwarded in the green phase, and its
+  window counts a miss (specification, "Red phase"). Release 2.2 started
+  such frames late up to 52 core cycles after the rise, which left a shorter
+  preamble with the delimiter first or with no delimiter.
+- Placement holds the inner 200 um of each north channel to 30% cell density
+  and pads the cells of the cycle timer and the host registers by three
+  sites a side, which keeps the new netlist's global routes within 1 track of
+  the adjusted capacity (`runs/gr-07.rst`).
 
-The extra testbench holds one run for each mend, `ct_late_start` and
-`ct_source_held`; each fails with its mend taken back (`tests/faults/`,
-`runs/bench-05.rst`). `make bench-extra-netlist` ran the whole extra
-testbench on release 2.2's final netlist, 11 of 11 (`runs/gl-01.rst`).
+The extra testbench's run `ct_short_preamble` fails on release 2.2's select
+and with the fault `late_start_restored`, and passes on the mend
+(`runs/bench-07.rst`). `ct_preamble` and `ct_source_held` now expect a frame
+that came before the gap's last four dibits to be stored.
 
-Release 2.1's changes (change 2 and its mends) are described in
+Release 2.2's and 2.1's changes are described in `runs/release-2.2.rst`,
 `runs/release-2.1.rst` and the specification.
 
 ## Open
 
-- The global route overflow: the reference stage's first route ends 2 tracks
-  over on two gcell edges of Metal2 in the west strip (`tb/pending`,
-  `runs/gr-06.rst`). Detailed routing starts from its second route at 0 and
-  ends with no violation.
+- The global route overflow: the second route of the global-route stage and
+  that of the reference stage, from which detailed routing starts, each end
+  1 track over on one gcell edge, while both first routes end at 0
+  (`tb/pending`, `runs/gr-07.rst`). Detailed routing ends with no violation.
 - `routing:top_layer`, a `tool:` row in `tb/pending`, tried again with the
-  sign-off command 1.6d in so-12: it still counts the 56 bond pads on
+  sign-off command 1.6d in so-13: it still counts the 56 bond pads on
   TopMetal2 as signal shapes above Metal5; `make check-signal-layers` stands
   in and passes.
 - The die goal of at most 7,618,000 um2: missed, in `tb/pending`, with its
@@ -118,34 +118,31 @@ Release 2.1's changes (change 2 and its mends) are described in
 - The sign-off command runs the extra testbench only in its coverage and
   mutant checks, not in its bench check or on the netlists; `make
   bench-4state-extra` runs it on the RTL in CI, and `make
-  bench-extra-netlist` ran it once on release 2.2's final netlist, outside
-  CI and without delays (11 of 11, `runs/gl-01.rst`).
-- Cut-through: the late start counts on the usual 28-dibit incoming
-  preamble, so behind a partner that shortens its preamble a late start can
-  leave with less than one preamble nibble, down to the delimiter alone (not
-  run); the locked testbench's PHY model accepts a delimiter at any dibit
-  position; the remainder's discard is told apart from a head frame's by
+  bench-extra-netlist` ran it once on release 2.3's final netlist, outside
+  CI and without delays (13 of 13, `runs/gl-02.rst`).
+- Cut-through: an incoming preamble shorter than one nibble, which a
+  100BASE-X receive PHY does not deliver, leaves a start held to the end of
+  the gap equally short, since the outgoing preamble can then be no longer
+  than the incoming one (not run); `ct_short_preamble` finds the edge
+  between a start and a stored frame only to one reference period (141 to
+  161 ns before the gap's end); the locked testbench's PHY model accepts a
+  delimiter at any dibit position; the remainder's discard is told apart from a head frame's by
   `cut_pending`, which rests on `ready` staying low until the gap ends, and no
   assertion checks it.
-- The mutant check of so-12 drew one new control mutant that survived: in
-  `cell_release`, `pick` inverted as the condition that loads `dec`. It
-  differs from the design only for a frame that two or three ports refuse.
-  The extra run `refused_release`, added after the release run, makes two
-  ports refuse a frame and catches it; the mutant check run again at cfb9a0a
-  caught 28 of 30 and 18 of 20 (`runs/bench-06.rst`). The release run so-12
-  itself counts it as a survivor.
+- The mutant check of so-13 caught 28 of 30 and 18 of 20; its four
+  survivors are release 2.0's (`tb/README.rst`).
 - Cycle timer: a grid start within about 1 us after a time step is skipped,
   a `CYCLE_LEN` below about 90 ns gives one cycle start per microsecond, a
   load that moves the time back waits for the old next start, and a time
   within about 1 us of 2^64 would wrap the catch-up.
 - Weaknesses of release 2.0, unchanged: a receive lane stores no express frame
   while it holds a preemptable frame between fragments; the transmit window
-  has +0.607 ns of setup and +0.641 ns of hold margin at the slow corner
-  (so-12); the reset tree to the receive capture registers is about 7 ns
+  has +0.678 ns of setup and +0.446 ns of hold margin at the slow corner
+  (so-13); the reset tree to the receive capture registers is about 7 ns
   deep.
-- Thin margins of release 2.2 (so-12): hold +0.041 ns at the fast corner
-  (the BIST data into frame bank 3), and +0.281 ns of setup at the slow
-  corner in shift mode on `sync_cycle`'s output budget.
+- Thin margins of release 2.3 (so-13): hold +0.081 ns at the fast corner
+  (scan data between two address table entries), and recovery +0.551 ns at
+  the slow corner (the cycle timer's `sync_red` register).
 - Change 2: several review rows are covered by derivation only (C6, C8, C9,
   C14, C19, C20); no run reads a counter at exactly 0xFFFE or 0xFFFF around a
   count. With `READ_CLEAR` at 0 a read followed by a clear still loses the
@@ -164,8 +161,8 @@ Release 2.1's changes (change 2 and its mends) are described in
 | `make model` | the 802.3br preemption models (outside CI) |
 
 `.ci/run` installs what the build needs and runs `make ci`; with an empty
-home folder it passed at bffa18e in 14.9 minutes (with the release run beside
-it) and at cfb9a0a in 13.1 minutes, 8 passed, 0 failed each time. Make `build/` a link to a folder outside the
+home folder it passed at 103293e in 11.5 minutes (with the release run
+beside it), 8 passed, 0 failed. Make `build/` a link to a folder outside the
 checkout before you start, for example under `/var/cache`, since the layout
 stages write large databases there.
 
