@@ -56,7 +56,7 @@ a clean clone of design commit 103293e), unless the row says otherwise.
 
 | Release | Commit | Sign-off run | Verdict | Open |
 |---|---|---|---|---|
-| 2.3 | this release's commit (see `runs/release-2.3.rst`); design commit 103293e | so-13, `make signoff SIGNOFF_ARGS=--record` from a clean clone at 103293e | SIGNOFF OPEN: 28 passed, none failed; faults 19 of 19; record written; the project's checks pass but the route overflow check | `route_overflow`, 1 track in two global routes (`tb/pending`); `routing:top_layer`, a `tool:` row whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
+| 2.3 | 1d0ffcc (see `runs/release-2.3.rst`); design commit 103293e | so-13, `make signoff SIGNOFF_ARGS=--record` from a clean clone at 103293e | SIGNOFF OPEN: 28 passed, none failed; faults 19 of 19; record written; the project's checks pass but the route overflow check | `route_overflow`, 1 track in two global routes (`tb/pending`); `routing:top_layer`, a `tool:` row whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
 | 2.2 | 64ff7eb (see `runs/release-2.2.rst`); design commit bffa18e | so-12, `make signoff SIGNOFF_ARGS=--record` from a clean clone at bffa18e | SIGNOFF OPEN: 28 passed, none failed; faults 18 of 18; record written; the project's checks pass but the route overflow check | `route_overflow`, 2 tracks in one global route (`tb/pending`); `routing:top_layer`, a `tool:` row whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
 | 2.1 | 8fb1854 (see `runs/release-2.1.rst`); design commit 5326783 | so-11, `make signoff SIGNOFF_ARGS=--record` from a clean clone at 5326783 | SIGNOFF OPEN: 28 passed, none failed; faults 15 of 15; record written; the project's checks pass but the route overflow check | `route_overflow`, 1 track in one global route (`tb/pending`); `routing:top_layer`, a `tool:` row whose stand-in `make check-signal-layers` passes; `goals:die_area_um2`, the missed die goal. Not signed off. |
 | 3.0 candidate | adedc8d, not cut | so-09, `make signoff` at 24500d2 | SIGNOFF FAIL: DRC fill density on the smaller die, the die goal row, the record | the global route gate, 1 to 4 tracks over (`runs/gr-04.rst`, `runs/die_goal.rst`). Not signed off. |
