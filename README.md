@@ -162,7 +162,7 @@ Release 2.2's and 2.1's changes are described in `runs/release-2.2.rst`,
 
 `.ci/run` installs what the build needs and runs `make ci`; with an empty
 home folder it passed at 103293e in 11.5 minutes (with the release run
-beside it), 8 passed, 0 failed. Make `build/` a link to a folder outside the
+beside it) and at 81bf979 in 10.6 minutes, 8 passed, 0 failed each time. Make `build/` a link to a folder outside the
 checkout before you start, for example under `/var/cache`, since the layout
 stages write large databases there.
 
