@@ -244,8 +244,9 @@ Memory test
 1. Hold ``test_mode`` and ``scan_en`` at 0 and run ``clk`` at 100 MHz.
 2. Raise ``bist_en``. The chip stops all traffic and holds its functional logic
    in reset for the whole test.
-3. Wait for ``bist_done``. On the final netlist of run so-01 it rose 41,131
-   core cycles (411 us) after ``bist_en`` rose.
+3. Wait for ``bist_done``. It rises at the 41,130th ``clk`` edge, counting as
+   the first the edge that first takes ``bist_en`` at 1 (411 us), whatever the
+   result (Lippe-IRT specification, section Modes).
 4. Read ``bist_fail``: 0 means that all eight SRAMs passed. Both outputs hold
    until you lower ``bist_en``.
 5. Lower ``bist_en`` and reset the chip before you use it again.

@@ -235,6 +235,18 @@ cycles pass, ``A_BIST_EN`` falls, two more idle cycles pass, and
 falls. No SRAM access of either port happens in the cycle before or after any
 ``A_BIST_EN`` change.
 
+The memory test is March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1
+w0; up r0) over 1,024 addresses with one operation a cycle, so one pass takes
+10,240 cycles. The 512-word and 256-word SRAMs take part only inside their own
+address ranges. Four passes run, with the data backgrounds all zeros, a
+checkerboard (01 in every bit pair, inverted on odd addresses) and two words
+of a 64-bit LFSR. Before each LFSR pass the LFSR steps 64 times, one step a
+cycle, and after every pass six cycles let the last reads be compared. With
+the two-stage synchronizer of ``bist_en`` and the idle cycles above,
+``bist_done`` rises at the 41,130th rising edge of ``clk``, counting as the
+first the edge that first takes ``bist_en`` at 1. The length does not depend
+on the data or on a failure, so test equipment can wait for that fixed count.
+
 Memories
 --------
 

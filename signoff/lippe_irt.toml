@@ -20,15 +20,18 @@ figure = "die_area_um2"
 max = 7618000
 
 # Runs of the testbench beside the locked one: counter reads that clear, cut-through preambles and windows, late starts,
-# short incoming preambles, back-to-back windows, time steps, held remainders and the full address table
+# short incoming preambles, back-to-back windows, time steps, held remainders, the full address table, the memory test's
+# length and a continuation fragment behind a local frame
 [[extra_bench]]
 top = "lippe_irt_extra_tb"
 files = ["tb/irt_frame_pkg.sv", "tb/irt_model.sv", "tb/rmii_phy.sv", "tb/spi_host.sv", "tb/lippe_irt_extra_tb.sv"]
 plusargs = ["+test=read_clear_mode", "+test=read_clear_sum", "+test=read_clear_race", "+test=counter_top", "+test=ct_preamble",
             "+test=ct_window_open", "+test=time_step", "+test=held_remainder", "+test=table_oldest", "+test=ct_late_start",
-            "+test=ct_source_held", "+test=refused_release", "+test=ct_short_preamble"]
+            "+test=ct_source_held", "+test=refused_release", "+test=ct_short_preamble",
+            "+test=bist_length", "+test=preempt_local"]
 
-# Each mend taken back, and change 2's counter clear with one fault in it, must fail its run of the extra bench
+# Each mend taken back, change 2's counter clear with one fault in it, and each one-line fault that once passed
+# every run, must fail its run of the extra bench
 # The sign-off command runs the extra bench only in its coverage and mutant checks, so the run is the project's
 # own four-state run of it.
 
@@ -145,3 +148,15 @@ name = "read_clear_top_wraps"
 patch = "tests/faults/read_clear_top_wraps.patch"
 command = "make bench-4state-extra EXTRA_BENCH_RUNS=+test=counter_top"
 says = "failed: test=counter_top"
+
+[[fault]]
+name = "drain_count_kept"
+patch = "tests/faults/drain_count_kept.patch"
+command = "make bench-4state-extra EXTRA_BENCH_RUNS=+test=bist_length"
+says = "failed: test=bist_length"
+
+[[fault]]
+name = "continue_keeps_local"
+patch = "tests/faults/continue_keeps_local.patch"
+command = "make bench-4state-extra EXTRA_BENCH_RUNS=+test=preempt_local"
+says = "failed: test=preempt_local"

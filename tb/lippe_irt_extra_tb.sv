@@ -1276,6 +1276,7 @@ module lippe_irt_extra_tb;
     int delimiter_end;            // dibits from the tx_en rise to the end of the delimiter
     byte unsigned delimiter;
     byte_queue_t bytes;           // after the delimiter
+    logic [1:0] raw[$];           // every dibit from the tx_en rise
   endclass
 
   bit line_watching = 0;
@@ -1306,6 +1307,7 @@ module lippe_irt_extra_tb;
     frame.delimiter = frame.delimiter_end <= frame.dibits ? line_byte(port, frame.delimiter_at) : 8'h00;
     for (int i = frame.delimiter_end; i + 4 <= frame.dibits; i += 4)
       frame.bytes.push_back(line_byte(port, i));
+    frame.raw = line_dibits[port];
     line_seen[port].push_back(frame);
   endfunction
 
@@ -2577,6 +2579,309 @@ module lippe_irt_extra_tb;
                            refused_free, free_before));
   endtask
 
+  // Memory test length, counted in clk edges at the pins
+  localparam int BIST_DONE_EDGE = 41130;
+  localparam int BIST_HOLD_EDGES = 200;
+  localparam int BIST_FALL_LIMIT = 20;
+  int clk_edges = 0;
+  realtime clk_edge_time = 0;
+  bit bist_fail_seen = 0;
+
+  always @(posedge clk) begin
+    clk_edges++;
+    clk_edge_time = $realtime;
+  end
+
+  always @(bist_fail)
+    if (bist_en === 1'b1 && bist_fail !== 1'b0)
+      bist_fail_seen = 1;
+
+  // Run the memory test once, with bist_en raised and lowered 3 ns after a clk edge
+  task automatic bist_length_run(string what);
+    int first;
+    int done_edge;
+    int fall_edge;
+    bit held = 1;
+    step(what, $sformatf("bist_en raised 3 ns after a clk edge, bist_done expected at edge %0d with bist_fail 0", BIST_DONE_EDGE));
+    @(posedge clk);
+    #(3.0);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      model.fail($sformatf("bist_length: %s, bist_done %b and bist_fail %b before bist_en rose, expected 0", what, bist_done, bist_fail));
+    bist_fail_seen = 0;
+    bist_en = 1'b1;
+    first = clk_edges;
+
+    // Count the edges up to the rise of bist_done; the first edge after the rise of bist_en is edge 1
+    wait (bist_done === 1'b1 || clk_edges - first > BIST_DONE_EDGE + 2000);
+    done_edge = clk_edges - first;
+    if (bist_done !== 1'b1) begin
+      model.fail($sformatf("bist_length: %s, bist_done did not rise within %0d clk edges", what, done_edge));
+    end else begin
+      $display("  bist_done rose at clk edge %0d, %.1f ns after that edge, bist_fail %b", done_edge, $realtime - clk_edge_time, bist_fail);
+      if (done_edge != BIST_DONE_EDGE)
+        model.fail($sformatf("bist_length: %s, bist_done rose at clk edge %0d, the specification gives edge %0d (%0d edges %s)", what,
+                             done_edge, BIST_DONE_EDGE, done_edge > BIST_DONE_EDGE ? done_edge - BIST_DONE_EDGE : BIST_DONE_EDGE - done_edge,
+                             done_edge > BIST_DONE_EDGE ? "late" : "early"));
+    end
+    if (bist_fail !== 1'b0 || bist_fail_seen)
+      model.fail($sformatf("bist_length: %s, bist_fail was not 0 throughout the memory test (now %b)", what, bist_fail));
+    if (p0_tx_en !== 1'b0 || p1_tx_en !== 1'b0 || p2_tx_en !== 1'b0 || p3_tx_en !== 1'b0)
+      model.fail($sformatf("bist_length: %s, a port transmits during BIST", what));
+
+    // Hold the result, then lower bist_en
+    repeat (BIST_HOLD_EDGES) begin
+      @(posedge clk);
+      if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+        held = 0;
+    end
+    if (!held)
+      model.fail($sformatf("bist_length: %s, bist_done or bist_fail changed in the %0d edges before bist_en fell", what, BIST_HOLD_EDGES));
+    #(3.0);
+    bist_en = 1'b0;
+    first = clk_edges;
+    wait ((bist_done === 1'b0 && bist_fail === 1'b0) || clk_edges - first > BIST_FALL_LIMIT);
+    fall_edge = clk_edges - first;
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      model.fail($sformatf("bist_length: %s, bist_done %b and bist_fail %b still %0d clk edges after bist_en fell", what, bist_done, bist_fail,
+                           fall_edge));
+    else
+      $display("  bist_done and bist_fail low at clk edge %0d after bist_en fell", fall_edge);
+  endtask
+
+  task automatic test_bist_length();
+    logic [31:0] data;
+    rx_job jobs[$];
+    int left = 0;
+    step("bist_length", $sformatf("bist_done rises at clk edge %0d after bist_en, twice, and traffic passes after a reset", BIST_DONE_EDGE));
+    watchdog_us = $realtime / 1000.0 + 2000.0;
+    chip_reset();
+    #(1000.0);
+    bist_length_run("after the chip reset");
+    #(1000.0);
+    bist_length_run("again without a reset");
+
+    // Reset after BIST, because the memories hold test patterns, and pass a little traffic
+    step("after BIST", "chip reset, every cell free, broadcasts and unicast frames between all ports");
+    host_bring_up(40000, 10000, 0);
+    host_expect(A_ID, 32'h4C49_5254, "bist_length: ID after BIST and a reset");
+    host_read(A_STATUS, data);
+    $display("  free cells / 2 after the reset: %0d", data[23:16]);
+    if (data[23:16] !== 8'd128)
+      model.fail($sformatf("bist_length: free cells / 2 read %0d after BIST and a reset, expected 128", data[23:16]));
+    write_control(SWITCH_ON);
+    learn_stations();
+    for (int k = 0; k < 8; k++) begin
+      rx_job job = random_job(k % 4, (k % 4 + 1 + k / 4) % 4, 64, 300);
+      send(job);
+      jobs.push_back(job);
+    end
+    wait_delivered(100000.0);
+    model.finish_step("after BIST");
+    foreach (jobs[k])
+      if (!model.delivered.exists(jobs[k].serial))
+        model.fail($sformatf("bist_length: frame %0d from port %0d did not leave after BIST", k, jobs[k].port));
+      else
+        left++;
+    $display("  %0d of %0d frames left their ports after BIST", left, jobs.size());
+  endtask
+
+  // Frames cut on port 0 whose continuation follows a local frame of the same port
+  localparam int LOCAL_CYCLE = 150000;
+  localparam int LOCAL_RED = 30000;
+  localparam int LOCAL_SEND = 2000;
+  localparam int LOCAL_LENGTH = 300;
+  localparam int LOCAL_BANK = 1;
+  localparam int LOCAL_CELL = 60;
+  localparam int CUT_LENGTH = 1500;
+
+  // Lead before port 0's red start at which a frame must be complete to be cut after front bytes. It is the middle
+  // of the span in which the first fragment with its mCRC and gap still ends by the red start, less the gate's
+  // 110 ns, and in which the remainder's time (frame time less the time left, plus 100 bytes) still fits the usable
+  // green phase. The second bound matters only for the shortest fronts.
+  function automatic realtime cut_lead(int front);
+    realtime usable = LOCAL_CYCLE - LOCAL_RED - 25.0 - 110.0;
+    realtime low = (front + 24) * 80.0 + 110.0;
+    realtime high = (front + 88) * 80.0 + 110.0;
+    if ((CUT_LENGTH + 120) * 80.0 - usable + 110.0 > low)
+      low = (CUT_LENGTH + 120) * 80.0 - usable + 110.0;
+    return (low + high) / 2.0;
+  endfunction
+
+  // Decode a transmission from a dibit on, first dibit in the low bits
+  function automatic byte_queue_t line_bytes_from(line_frame frame, int first);
+    byte_queue_t bytes;
+    for (int i = first; i + 4 <= frame.raw.size(); i += 4)
+      bytes.push_back({frame.raw[i + 3], frame.raw[i + 2], frame.raw[i + 1], frame.raw[i]});
+    return bytes;
+  endfunction
+
+  function automatic bit line_preamble(line_frame frame, int dibits);
+    if (frame.raw.size() < dibits)
+      return 0;
+    for (int i = 0; i < dibits; i++)
+      if (frame.raw[i] !== 2'b01)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int bytes_agree(byte_queue_t seen, byte_queue_t expected);
+    int count = 0;
+    for (int i = 0; i < seen.size() && i < expected.size(); i++)
+      if (seen[i] == expected[i])
+        count++;
+    return count;
+  endfunction
+
+  // Judge port 0 over one round: local frame, first fragment, local frame, continuation, local frame
+  function automatic void local_judge(int round, int front, byte_queue_t frame, byte_queue_t local_frame, realtime from, realtime to);
+    line_list_t sent = line_range(0, from, to);
+    string what = $sformatf("preempt_local: round %0d (cut after %0d bytes)", round, front);
+    byte_queue_t seen;
+    byte_queue_t expected;
+    int count = -1;
+    if (sent.size() != 5) begin
+      model.fail($sformatf("%s, port 0 sent %0d transmissions in three cycles, expected a local frame, a first fragment, a local frame, a continuation and a local frame",
+                           what, sent.size()));
+      foreach (sent[i])
+        $display("    %s", line_text(sent[i]));
+      return;
+    end
+    for (int i = 0; i < 5; i += 2)
+      if (sent[i].delimiter != SFD || sent[i].bytes != local_frame)
+        model.fail($sformatf("%s, transmission %0d of port 0 is not the local frame (%s)", what, i + 1, line_text(sent[i])));
+
+    // Check the first fragment: seven preamble bytes, SMD-S, the frame's first bytes and their mCRC
+    seen = line_bytes_from(sent[1], 28);
+    for (int i = 0; i < 4; i++)
+      if (seen.size() > 0 && seen[0] == SMD_S[i])
+        count = i;
+    if (!line_preamble(sent[1], 28) || count < 0)
+      model.fail($sformatf("%s, the first fragment does not start with seven preamble bytes and SMD-S (%s)", what, line_text(sent[1])));
+    expected = frame[0:front - 1];
+    begin
+      byte_queue_t mcrc = mcrc_bytes(frame, front);
+      foreach (mcrc[i])
+        expected.push_back(mcrc[i]);
+    end
+    if (seen.size() > 0)
+      void'(seen.pop_front());
+    if (seen != expected)
+      model.fail($sformatf("%s, the first fragment carries %0d bytes, %0d of them agree with the frame's first %0d bytes and their mCRC", what,
+                           seen.size(), bytes_agree(seen, expected), front));
+
+    // Check the continuation: six preamble bytes, the same frame's SMD-C, fragment count 0 and the rest of the frame
+    seen = line_bytes_from(sent[3], 24);
+    if (!line_preamble(sent[3], 24) || seen.size() < 2 || count < 0 || seen[0] != SMD_C[count] || seen[1] != FRAG_COUNT[0]) begin
+      model.fail($sformatf("%s, the continuation does not start with six preamble bytes, SMD-C of the cut frame and fragment count 0 (%s)",
+                           what, line_text(sent[3])));
+      return;
+    end
+    seen = seen[2:seen.size() - 1];
+    expected = frame[front:frame.size() - 1];
+    if (seen != expected)
+      model.fail($sformatf("%s, the continuation carries %0d bytes, %0d of them agree with bytes %0d to %0d of the cut frame", what, seen.size(),
+                           bytes_agree(seen, expected), front, frame.size() - 1));
+    else
+      $display("  round %0d: local frame, first fragment of %0d bytes (SMD-S 0x%02x), local frame, continuation of bytes %0d to %0d, local frame",
+               round, front, SMD_S[count], front, frame.size() - 1);
+  endfunction
+
+  task automatic test_preempt_local();
+    int fronts[5] = '{1024, 384, 64, 640, 128};
+    int mix_length[6] = '{150, 70, 250, 110, 200, 64};
+    int mix_pcp[6] = '{1, 7, 4, 6, -1, 7};
+    byte_queue_t local_frame;
+    logic [31:0] data;
+    int free_before;
+    logic [31:0] drops_before;
+    realtime mix_start;
+    realtime origin;
+    rx_job cut_job;
+    string order = "";
+    step("preempt_local", "frames cut on preemption-capable port 0 resume after a local frame of that port, and every cell is freed");
+    watchdog_us = $realtime / 1000.0 + 4000.0;
+    host_bring_up(LOCAL_CYCLE, LOCAL_RED, 4);
+
+    // Plan a local frame of three host cells on port 0 in the red phase of every cycle
+    local_frame = make_frame(station(3), station(0), -1, ETHERTYPE_TEST, serial++, LOCAL_LENGTH);
+    write_cells(LOCAL_BANK, LOCAL_CELL, local_frame[0:LOCAL_LENGTH - 5]);
+    host_entry(0, 0, LOCAL_SEND, 0, LOCAL_LENGTH, 4, LOCAL_BANK, LOCAL_CELL, 1);
+    model.plan_local(0, LOCAL_SEND, local_frame);
+    write_control(SWITCH_ON | 32'h0000_0100);
+    line_watch();
+    learn_stations();
+
+    // Hold frames of mixed lengths and priorities over a red phase, so that they leave in another order than they came
+    step("mix", "frames of mixed lengths and priorities from ports 2 and 3 for port 1 in the red phase, sent by priority");
+    wait_cycle_start();
+    mix_start = $realtime;
+    for (int k = 0; k < 3; k++) begin
+      send(make_job(2, station(1), mix_pcp[k], mix_length[k]));
+      send(make_job(3, station(1), mix_pcp[k + 3], mix_length[k + 3]));
+    end
+    wait_cycle_start();
+    wait_delivered(100000.0);
+    for (int i = 0; i < line_seen[1].size(); i++)
+      if (line_seen[1][i].start > mix_start)
+        order = {order, $sformatf(" %0d", line_seen[1][i].bytes.size())};
+    $display("  port 1 sent frames of%s bytes, in that order", order);
+    host_read(A_STATUS, data);
+    free_before = int'(data[23:16]);
+    host_read(A_COUNTERS + 16'(4 * DROPS), drops_before);
+    $display("  free cells / 2 before the cut frames: %0d", free_before);
+
+    // Run the rounds: cycle A cuts the frame, cycle B sends the local frame and then the continuation, cycle C is quiet
+    wait_cycle_start();
+    origin = $realtime + LOCAL_CYCLE;
+    foreach (fronts[r]) begin
+      int front = fronts[r];
+      realtime cycle_a = origin + 3 * r * LOCAL_CYCLE;
+      realtime arrival = cycle_a + LOCAL_CYCLE - cut_lead(front) - (CUT_LENGTH + 8) * 80.0;
+      step($sformatf("round %0d", r), $sformatf("a %0d-byte frame for port 0 completes %.0f ns before the red start, is cut after %0d bytes and resumes behind a local frame",
+                                                CUT_LENGTH, cut_lead(front), front));
+      cut_job = make_job(1, station(0), -1, CUT_LENGTH);
+      cut_job.not_before = arrival;
+      send(cut_job);
+
+      // Keep three other receive lanes taking and freeing cells while the cut frame takes its own
+      for (int k = 0; k < 3; k++) begin
+        int ingress[3] = '{0, 2, 3};
+        int egress[3] = '{2, 3, 1};
+        for (int p = 0; p < 3; p++) begin
+          rx_job job = random_job(ingress[p], egress[p], 64, 400);
+          job.not_before = arrival + 10000.0 + 20000.0 * k;
+          send(job);
+        end
+      end
+
+      // Check in the next red phase that port 0 holds the remainder
+      wait_until(cycle_a + LOCAL_CYCLE + 8000.0);
+      host_read(A_STATUS, data);
+      if (data[4] !== 1'b1)
+        model.fail($sformatf("preempt_local: round %0d, port 0 holds no cut frame in the red phase after the cut (STATUS 0x%08x), so the case was not set up",
+                             r, data));
+
+      // Read the free cells in the green phase of cycle C, when no frame is stored
+      wait_until(cycle_a + 2 * LOCAL_CYCLE + LOCAL_RED + 5000.0);
+      host_read(A_STATUS, data);
+      $display("  round %0d: STATUS 0x%08x, free cells / 2 %0d (%0d before the first cut frame), cut_pending[0] %b", r, data, data[23:16],
+               free_before, data[4]);
+      if (data[4] !== 1'b0)
+        model.fail($sformatf("preempt_local: round %0d, cut_pending[0] still set after the continuation", r));
+      if (int'(data[23:16]) != free_before)
+        model.fail($sformatf("preempt_local: round %0d, free cells / 2 read %0d after the continuation, %0d before the first cut frame, so cells were not released",
+                             r, data[23:16], free_before));
+      local_judge(r, front, cut_job.data, local_frame, cycle_a, cycle_a + 2 * LOCAL_CYCLE + LOCAL_RED);
+    end
+
+    wait_delivered(100000.0);
+    model.finish_step("preempt_local");
+    $display("  store-and-forward latency seen by the model: %.0f to %.0f ns", model.store_latency_min, model.store_latency_max);
+    host_read(A_COUNTERS + 16'(4 * DROPS), data);
+    if (data !== drops_before)
+      model.fail($sformatf("preempt_local: DROPS[0] reads %0d, %0d before the cut frames", data, drops_before));
+  endtask
+
   // Pick the run from the plusargs
   initial begin
     string test;
@@ -2599,6 +2904,8 @@ module lippe_irt_extra_tb;
       "held_remainder": test_held_remainder();
       "table_oldest": test_table_oldest();
       "refused_release": test_refused_release();
+      "bist_length": test_bist_length();
+      "preempt_local": test_preempt_local();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     $display("[%0t] test %s done", $realtime, test);
