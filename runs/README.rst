@@ -419,6 +419,15 @@ hold repair.
      - 
      - 13 of 13 runs pass; on so-12's netlist ct_short_preamble, ct_preamble and ct_source_held fail
      - `gl-02 <gl-02.rst>`_
+   * - bench-08
+     - extra testbench in four states: bist_length and preempt_local, written for two one-line faults that passed every run, on the RTL and with each fault
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bist_done at edge 41,130 (41,136 with the fault); free cells / 2 back at 120 after each round (114 to 90 with the fault); 15 of 15 runs pass; faults 21 of 21
+     - `bench-08 <bench-08.rst>`_
 
 The die goal of release 2.0, which runs gr-03, gr-04 and so-09 tried and
 missed, has one record of its own across those runs:

@@ -44,7 +44,7 @@ a clean clone of design commit 103293e), unless the row says otherwise.
 | Decap | at least 60% of free core row area | 63.5% | so-13 views, own check | met |
 | Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.84%, farthest 179 um | so-13 views, own check | met |
 | Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,078 each) | so-13 views, own check | met |
-| BIST pass on the final netlist | all eight SRAMs | pass, 41,131 cycles | so-13 views, own check | met |
+| BIST pass on the final netlist | all eight SRAMs | pass; the check reads `bist_done` high at edge 41,131, one edge after its rise at the specification's 41,130th | so-13 views, own check | met |
 | Four-state run | every bench run on the RTL in four states | 10 of 10 runs of the locked testbench and 13 of 13 of the extra testbench | `make bench-4state`, `make bench-4state-extra` in CI at 103293e | met |
 | Cells within the locked ceiling | at most 1.5 times the planned cells | 2 of 2 | so-13 | met |
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-13, own check | open (tool) |
@@ -103,6 +103,25 @@ that came before the gap's last four dibits to be stored.
 Release 2.2's and 2.1's changes are described in `runs/release-2.2.rst`,
 `runs/release-2.1.rst` and the specification.
 
+## Tests added after release 2.3
+
+Two one-line faults of the RTL passed every run, and the extra testbench has
+a run for each (`runs/bench-08.rst`). The RTL and the layout are release
+2.3's.
+
+- `bist_length`: the specification's Modes section now gives the memory
+  test's length, with `bist_done` rising at the 41,130th `clk` edge counted
+  from the first that takes `bist_en` at 1. The run checks that edge in two
+  tests, and fails with the fault `drain_count_kept`, whose later drains
+  last two cycles longer (edge 41,136).
+- `preempt_local`: five frames cut on port 0, each resumed in the next green
+  phase behind a local frame of the same port. The run checks every fragment
+  and that every cell is free after each round, and fails with the fault
+  `continue_keeps_local`, whose continuation keeps the local frame's flag,
+  walks its cells by number and releases none.
+
+The sign-off command's fault check passed 21 of 21.
+
 ## Open
 
 - The global route overflow: the second route of the global-route stage and
@@ -129,6 +148,11 @@ Release 2.2's and 2.1's changes are described in `runs/release-2.2.rst`,
   delimiter at any dibit position; the remainder's discard is told apart from a head frame's by
   `cut_pending`, which rests on `ready` staying low until the gap ends, and no
   assertion checks it.
+- The runs `bist_length` and `preempt_local` were not run on a netlist.
+  The reference model's check of held frames does not know the bound on the
+  remainder's time in the Green phase's rule 3, so it fails a frame that the
+  gate rightly holds; `preempt_local` times its cut frames clear of that case
+  (`tb/README.rst`).
 - The mutant check of so-13 caught 28 of 30 and 18 of 20; its four
   survivors are release 2.0's (`tb/README.rst`).
 - Cycle timer: a grid start within about 1 us after a time step is skipped,
