@@ -45,7 +45,7 @@ a clean clone of design commit 103293e), unless the row says otherwise.
 | Spare cells | about 1% of instances, every instance within 200 um | 100 groups, 0.84%, farthest 179 um | so-13 views, own check | met |
 | Scan shift on the final netlist | every chain | 4 chains, shift length equal to the register count (4,078 each) | so-13 views, own check | met |
 | BIST pass on the final netlist | all eight SRAMs | pass; the check reads `bist_done` high at edge 41,131, one edge after its rise at the specification's 41,130th | so-13 views, own check | met |
-| Four-state run | every bench run on the RTL in four states | 10 of 10 runs of the locked testbench and 13 of 13 of the extra testbench | `make bench-4state`, `make bench-4state-extra` in CI at 103293e | met |
+| Four-state run | every bench run on the RTL in four states | 10 of 10 runs of the locked testbench and 15 of 15 of the extra testbench | `make bench-4state`, `make bench-4state-extra` in CI at e9a1826 | met |
 | Cells within the locked ceiling | at most 1.5 times the planned cells | 2 of 2 | so-13 | met |
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off command counts the 56 bond pads | so-13, own check | open (tool) |
 
@@ -185,8 +185,7 @@ The sign-off command's fault check passed 21 of 21.
 | `make model` | the 802.3br preemption models (outside CI) |
 
 `.ci/run` installs what the build needs and runs `make ci`; with an empty
-home folder it passed at 103293e in 11.5 minutes (with the release run
-beside it) and at 81bf979 in 10.6 minutes, 8 passed, 0 failed each time. Make `build/` a link to a folder outside the
+home folder it passed at e9a1826 in 16.7 minutes, 8 passed, 0 failed. Make `build/` a link to a folder outside the
 checkout before you start, for example under `/var/cache`, since the layout
 stages write large databases there.
 
